@@ -7,6 +7,11 @@ export FLOW_HOME PYTHON_EXE
 .PHONY: all
 all: tile-place
 
+# CI stops at placement, so the top reads views of the placed tile there
+ifneq ($(filter ci,$(MAKECMDGOALS)),)
+TILE_VIEW_STAGE ?= 3_place
+endif
+
 include flow/tile.mk
 -include flow/top.mk
 include flow/tests.mk

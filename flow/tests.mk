@@ -48,9 +48,9 @@ test-early-tile: $(TILE_RESULTS)/3_3_place_gp.odb
 test-early-vsr: $(TOP_RESULTS)/1_synth.odb
 	$(SIGNOFF) run signoff/vsr.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/vsr-early
 
-# The top's synthesis reads the tile's views, made from the placed tile
-$(TOP_VIEWS) &: $(TILE_RESULTS)/3_place.odb
-	$(MAKE) --no-print-directory tile-views
+# The top's synthesis reads the tile's views
+$(TOP_VIEWS) &: $(TILE_VIEW_TARGET)
+	$(MAKE) --no-print-directory tile-views TILE_VIEW_STAGE=$(TILE_VIEW_STAGE)
 $(TOP_KEYS)/synth.key: | $(TOP_VIEWS)
 
 # Everything CI runs

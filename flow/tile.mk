@@ -33,6 +33,9 @@ TILE_SYNTH_FILES = flow/tile/config.mk flow/tile/synth.mk \
 TILE_FLOORPLAN_FILES = flow/tile/floorplan.mk flow/tile/floorplan.py flow/tile/pins.tcl flow/tile/pdn.tcl \
 	flow/common/post_floorplan.tcl
 TILE_PLACE_FILES = flow/tile/place.mk flow/common/post_global_place_skip_io.tcl flow/common/supply_connect.tcl
+TILE_CTS_FILES = flow/tile/route.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl
+TILE_ROUTE_FILES =
+TILE_FINAL_FILES =
 TILE_TOOLS = $(shell yosys -V) $(shell openroad -version)
 STAMP = $(PYTHON_EXE) flow/common/stamp.py
 
@@ -49,6 +52,15 @@ $(TILE_KEYS)/floorplan.key: $(TILE_KEYS)/synth.key tile-force
 
 $(TILE_KEYS)/place.key: $(TILE_KEYS)/floorplan.key tile-force
 	@$(STAMP) $@ $(TILE_KEYS)/floorplan.key $(TILE_PLACE_FILES)
+
+$(TILE_KEYS)/cts.key: $(TILE_KEYS)/place.key tile-force
+	@$(STAMP) $@ $(TILE_KEYS)/place.key $(TILE_CTS_FILES)
+
+$(TILE_KEYS)/route.key: $(TILE_KEYS)/cts.key tile-force
+	@$(STAMP) $@ $(TILE_KEYS)/cts.key $(TILE_ROUTE_FILES)
+
+$(TILE_KEYS)/final.key: $(TILE_KEYS)/route.key tile-force
+	@$(STAMP) $@ $(TILE_KEYS)/route.key $(TILE_FINAL_FILES)
 
 # Synthesis
 $(TILE_RESULTS)/1_synth.odb: $(TILE_KEYS)/synth.key
@@ -67,10 +79,29 @@ $(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_KEYS)/place.key | $(TILE_RESULTS)/2_flo
 $(TILE_RESULTS)/3_place.odb: $(TILE_KEYS)/place.key | $(TILE_RESULTS)/3_3_place_gp.odb
 	$(TILE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-.PHONY: tile-synth tile-floorplan tile-place
+# Clock tree, with timing repair after it
+$(TILE_RESULTS)/4_cts.odb: $(TILE_KEYS)/cts.key | $(TILE_RESULTS)/3_place.odb
+	$(TILE_ORFS) do-4_1_cts do-4_cts
+
+# Global route, then detailed route and filler cells
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_KEYS)/route.key | $(TILE_RESULTS)/4_cts.odb
+	$(TILE_ORFS) do-5_1_grt
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_KEYS)/route.key | $(TILE_RESULTS)/5_1_grt.odb
+	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final report, netlist, SPEF and GDS
+$(TILE_RESULTS)/6_final.gds: $(TILE_KEYS)/final.key | $(TILE_RESULTS)/5_route.odb
+	$(TILE_ORFS) do-finish do-gds
+
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final
 tile-synth: $(TILE_RESULTS)/1_synth.odb
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 tile-place: $(TILE_RESULTS)/3_place.odb
+tile-cts: $(TILE_RESULTS)/4_cts.odb
+tile-grt: $(TILE_RESULTS)/5_1_grt.odb
+tile-route: $(TILE_RESULTS)/5_route.odb
+tile-final: $(TILE_RESULTS)/6_final.gds
 
 # Figures of a stage, for runs/runs.csv
 TILE_STAGE ?= 3_place
@@ -94,14 +125,20 @@ tile-ci: $(TILE_RESULTS)/3_3_place_gp.odb
 	$(TILE_OPENROAD_RUN)=$(CURDIR)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=ci_check_floorplan \
 		CHECK_ODB=$< CHECK_CONFIG="$(TILE_CHECK_CONFIG)" CHECK_LEVEL=tile
 
-# Abstract views from the placed database, one corner a session
+# Hand-off views from the routed tile, one corner a session
+# The SDC is read without a driving cell on the clock, which write_timing_model
+# would count into every arc. CI makes them from the placed tile instead.
 TILE_VIEW_CORNERS = slow typical fast
+TILE_VIEW_STAGE ?= 6_final
+TILE_VIEW_TARGET = $(if $(filter 6_final,$(TILE_VIEW_STAGE)),$(TILE_RESULTS)/6_final.gds,$(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb)
 .PHONY: tile-views
-tile-views: $(TILE_RESULTS)/3_place.odb
+tile-views: $(TILE_VIEW_TARGET)
 	mkdir -p $(TILE_VIEWS)
 	$(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_OPENROAD_RUN)=$(CURDIR)/flow/tile/views.tcl \
 		RUN_LOG_NAME_STEM=views_$(corner) CORNERS=$(corner) VIEWS_DIR=$(TILE_VIEWS) \
-		VIEW_SOURCE=$< SDC_CLOCK_DRIVER=0 &&) true
+		VIEW_SOURCE=$(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb VIEW_ESTIMATE=$(if $(filter 6_final,$(TILE_VIEW_STAGE)),0,1) \
+		SDC_CLOCK_DRIVER=0 &&) true
+	$(if $(filter 6_final,$(TILE_VIEW_STAGE)),cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/vsr_tile.gds)
 	ls -l $(TILE_VIEWS)
 
 # Layout picture of the placed tile, for the run records

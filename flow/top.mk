@@ -31,6 +31,7 @@ TOP_FLOORPLAN_FILES = flow/top/floorplan.py flow/top/pins.tcl flow/top/macros.tc
 	flow/top/post_floorplan.tcl flow/common/post_floorplan.tcl
 TOP_PLACE_FILES = flow/top/pre_global_place_skip_io.tcl flow/top/post_global_place_skip_io.tcl flow/common/post_global_place_skip_io.tcl \
 	flow/common/supply_connect.tcl flow/top/place_repair.tcl
+TOP_CTS_FILES = flow/top/route.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl
 TOP_TOOLS = $(shell yosys -V) $(shell openroad -version)
 STAMP = $(PYTHON_EXE) flow/common/stamp.py
 
@@ -47,6 +48,15 @@ $(TOP_KEYS)/floorplan.key: $(TOP_KEYS)/synth.key top-force
 
 $(TOP_KEYS)/place.key: $(TOP_KEYS)/floorplan.key top-force
 	@$(STAMP) $@ $(TOP_KEYS)/floorplan.key $(TOP_PLACE_FILES)
+
+$(TOP_KEYS)/cts.key: $(TOP_KEYS)/place.key top-force
+	@$(STAMP) $@ $(TOP_KEYS)/place.key $(TOP_CTS_FILES)
+
+$(TOP_KEYS)/route.key: $(TOP_KEYS)/cts.key top-force
+	@$(STAMP) $@ $(TOP_KEYS)/cts.key
+
+$(TOP_KEYS)/final.key: $(TOP_KEYS)/route.key top-force
+	@$(STAMP) $@ $(TOP_KEYS)/route.key $(TOP_TILE_VIEWS)/vsr_tile.gds flow/top/pre_final_report.tcl
 
 # Synthesis, with the tiles and SRAMs as black boxes
 $(TOP_RESULTS)/1_synth.odb: $(TOP_KEYS)/synth.key
@@ -67,10 +77,29 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_KEYS)/place.key | $(TOP_RESULTS)/3_3_place_gp.
 	$(TOP_OPENROAD_RUN)=$(CURDIR)/flow/top/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair
 	cp $(TOP_RESULTS)/3_6_place_repair.odb $@
 
-.PHONY: top-synth top-floorplan top-place
+# Clock tree, with timing repair after it
+$(TOP_RESULTS)/4_cts.odb: $(TOP_KEYS)/cts.key | $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) do-4_1_cts do-4_cts
+
+# Global route, then detailed route and filler cells
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_KEYS)/route.key | $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_KEYS)/route.key | $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final report, netlist, SPEF and GDS with the tiles' layout
+$(TOP_RESULTS)/6_final.gds: $(TOP_KEYS)/final.key | $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) do-finish do-gds
+
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.gds
 
 # Figures of a stage, for runs/runs.csv
 TOP_STAGE ?= 3_place

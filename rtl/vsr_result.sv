@@ -68,11 +68,10 @@ module vsr_result
   assign beat_label = {in_tag, in_index, in_index == INDEX_W'(CHUNKS - 1)};
 
   // Track the result FIFO
-  // The bus is driven from the entry at the read pointer, so that res_ready
-  // reaches only the read pointer, the count, res_valid and hold, and never a
-  // data enable across the band.
+  // The bus is driven from the head entry, so that res_ready reaches only the
+  // head selects, the count, res_valid and hold, and never a data enable
+  // across the band.
   logic [POINTER_W-1:0] write_pointer;
-  logic [POINTER_W-1:0] read_pointer;
   logic [COUNT_W-1:0]   count;
   logic [COUNT_W-1:0]   count_next;
   logic                 transfer;
@@ -83,11 +82,9 @@ module vsr_result
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
-      read_pointer <= '0;
       count <= '0;
     end else begin
       if (push) write_pointer <= write_pointer == LAST_ENTRY ? '0 : write_pointer + 1'b1;
-      if (transfer) read_pointer <= read_pointer == LAST_ENTRY ? '0 : read_pointer + 1'b1;
       count <= count_next;
     end
   end
@@ -128,9 +125,46 @@ module vsr_result
     end
   end
 
-  // Drive the bus from the head
-  assign res_data = entry_data[read_pointer];
-  assign {res_tag, res_index, res_last} = entry_label[read_pointer];
+  // Copy the head select for each lane
+  // One read pointer would select the entry on all 1,040 bus bits across the
+  // band. Each lane and the label keep their own one-hot copy instead, and
+  // synthesis keeps registers whose names end in _replica apart.
+  for (genvar lane = 0; lane < CHUNK; lane++) begin : head_lane
+    logic [RESULT_DEPTH-1:0] select_replica;
+    logic [31:0]             word;
+
+    always_ff @(posedge clk) begin
+      if (rst) select_replica <= RESULT_DEPTH'(1);
+      else if (transfer) select_replica <= {select_replica[RESULT_DEPTH-2:0], select_replica[RESULT_DEPTH-1]};
+    end
+
+    always_comb begin
+      word = '0;
+      for (int entry = 0; entry < RESULT_DEPTH; entry++) begin
+        if (select_replica[entry]) word |= entry_data[entry][32*lane +: 32];
+      end
+    end
+
+    assign res_data[32*lane +: 32] = word;
+  end
+
+  // Copy the head select for the label
+  logic [RESULT_DEPTH-1:0] label_select_replica;
+  label_t                  head_label;
+
+  always_ff @(posedge clk) begin
+    if (rst) label_select_replica <= RESULT_DEPTH'(1);
+    else if (transfer) label_select_replica <= {label_select_replica[RESULT_DEPTH-2:0], label_select_replica[RESULT_DEPTH-1]};
+  end
+
+  always_comb begin
+    head_label = '0;
+    for (int entry = 0; entry < RESULT_DEPTH; entry++) begin
+      if (label_select_replica[entry]) head_label |= entry_label[entry];
+    end
+  end
+
+  assign {res_tag, res_index, res_last} = head_label;
 
   // Raise and release hold
   always_ff @(posedge clk) begin

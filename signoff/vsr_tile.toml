@@ -1,6 +1,16 @@
 include = "signoff/vsr_tile.limits.toml"
 design = "designs/vsr_tile.json"
 
+[files]
+synth = "build/flow/vsr_tile/results/asap7/vsr_tile/base/1_2_yosys.v"
+odb = "build/flow/vsr_tile/results/asap7/vsr_tile/base/6_final.odb"
+gds = "build/flow/vsr_tile/results/asap7/vsr_tile/base/6_final.gds"
+
+# Power over the workload's measured window
+[power]
+from_ns = "window_from_ns"
+to_ns = "window_to_ns"
+
 [[mode]]
 name = "func"
 sdc = ["flow/tile/vsr_tile.sdc"]

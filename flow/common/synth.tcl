@@ -5,6 +5,12 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Keep replicated registers apart
+# Registers whose names end in _replica are copies made to split a fanout,
+# which the merge of equal cells would undo.
+proc
+setattr -set keep 1 w:*_replica %ci1 c:* %i
+
 # Mark the hierarchy to keep
 synth -run :fine
 convert_liberty_areas

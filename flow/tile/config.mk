@@ -33,3 +33,4 @@ export MAX_ROUTING_LAYER = M6
 include $(TILE_DIR)/synth.mk
 include $(TILE_DIR)/floorplan.mk
 include $(TILE_DIR)/place.mk
+include $(TILE_DIR)/route.mk

@@ -4,8 +4,19 @@ source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(VIEW_SOURCE)
 read_sdc $::env(SDC_SOURCE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Parasitics from extraction, or estimated on a placed tile
+set spef [file rootname $::env(VIEW_SOURCE)].spef
+if {[file exists $spef]} {
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+} elseif {[env_var_equals VIEW_ESTIMATE 1]} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  puts "views: parasitics estimated from placement"
+} else {
+  error "views: no parasitics at $spef"
+}
 
 # Liberty for this corner
 # write_timing_model adds source latency, so none is set.
@@ -17,8 +28,13 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name vsr_tile_$corner $::env(VIEWS_DIR)/vsr_tile_$corner.lib
 puts "views: wrote vsr_tile_$corner.lib"
 
-# Abstract LEF, once
+# Abstract LEF, netlist and SDC, once
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/vsr_tile.lef
-  puts "views: wrote vsr_tile.lef"
+  write_verilog $::env(VIEWS_DIR)/vsr_tile.v
+  write_sdc -no_timestamp $::env(VIEWS_DIR)/vsr_tile.sdc
+  if {[file exists $spef]} {
+    file copy -force $spef $::env(VIEWS_DIR)/vsr_tile.spef
+  }
+  puts "views: wrote vsr_tile.lef, .v, .sdc and .spef"
 }

@@ -85,3 +85,6 @@ export HOLD_SLACK_MARGIN = 10
 # Top signals reach M7, and M8 and M9 carry power only.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree, routing and finishing
+include $(TOP_DIR)/route.mk
