@@ -15,6 +15,8 @@ endif
 include flow/tile.mk
 -include flow/top.mk
 include flow/tests.mk
+include flow/coverage.mk
+include flow/signoff.mk
 
 # CI: the tile flow through global placement, with its checks
 .PHONY: ci

@@ -183,6 +183,7 @@ module vsr_tb;
   int rise_edges;
   int reg_phase;
   bit reg_keep_request;
+  int reg_release_delay;
   int reg_request_cycle;
   int reg_ack_cycle;
   int reg_reset_edges;
@@ -558,6 +559,7 @@ module vsr_tb;
   task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit completed);
     int waited;
+    bit released;
     completed = 1'b0;
     read_data = 32'h0;
     @(posedge reg_clk);
@@ -586,6 +588,14 @@ module vsr_tb;
     end
     reg_ack_cycle = cycle;
     read_data = reg_rdata;
+
+    // keep the request up after the acknowledge when asked to
+    released = 1'b0;
+    for (int k = 0; k < reg_release_delay; k++) begin
+      @(posedge reg_clk);
+      if (!reg_ack) released = 1'b1;
+      else if (released) fail($sformatf("a second reg_ack for the access to %h while its request was held", address));
+    end
     reg_req <= 1'b0;
     reg_write <= 1'b0;
     reg_addr <= 16'(next_random(test_random));
@@ -1003,6 +1013,23 @@ module vsr_tb;
     // writes requested while the core is in reset
     held_write_trial(9, 32'h7009, -2.0, 12, 37);
     held_write_trial(10, 32'h700A, -6.5, 4, 38);
+
+    // request held past its acknowledge across a core reset
+    // The reset clears the write that was already performed. The request is still high when the
+    // reset ends and must not be taken again.
+    reg_release_delay = 24;
+    fork
+      reg_access(1'b1, ADDRESS_CHUNK_COUNT, 32'h6000, data, completed);
+      begin
+        wait (reg_ack);
+        core_reset_pulse(6, 0.17);
+      end
+    join
+    reg_release_delay = 0;
+    if (!completed) fail("a write held past its acknowledge across a core reset did not complete");
+    settle_after_reset();
+    expect_register(ADDRESS_CHUNK_COUNT, 32'h0, "write held past its acknowledge across a core reset, not replayed");
+    expect_register(ADDRESS_ID, ID_VALUE, "ID after the held write");
   endtask
 
   // register-port reset alone
@@ -1310,6 +1337,7 @@ module vsr_tb;
     rise_edges = 0;
     reg_phase = 0;
     reg_keep_request = 1'b0;
+    reg_release_delay = 0;
     reg_request_cycle = 0;
     reg_ack_cycle = 0;
     reg_reset_edges = 0;
