@@ -8,7 +8,7 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # Keep replicated registers apart
 # Registers whose names end in _replica are copies made to split a fanout,
 # which the merge of equal cells would undo.
-proc
+yosys proc
 setattr -set keep 1 w:*_replica %ci1 c:* %i
 
 # Mark the hierarchy to keep
