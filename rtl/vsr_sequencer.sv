@@ -86,8 +86,11 @@ module vsr_sequencer
   end
 
   // Sample LANE_ENABLE with it
+  // The register loads whenever ready is high, so that its clock gate is
+  // enabled by a register and cmd_valid reaches only command_pending. Ready
+  // drops for the cycle after an accept, which holds the command while it binds.
   always_ff @(posedge clk) begin
-    if (command_accept) begin
+    if (cmd_ready) begin
       command <= cmd_data;
       command_lanes <= lane_enable;
     end

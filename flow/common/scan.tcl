@@ -167,6 +167,53 @@ proc scan_serpentine {insts band} {
   return [lmap item $sorted {lindex $item 3}]
 }
 
+# Name the clock gate that drives a flip-flop, or root for an ungated one
+proc scan_gate_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [scan_is_gate [[$iterm getInst] getMaster]]} {
+        return [[$iterm getInst] getName]
+      }
+    }
+  }
+  return root
+}
+
+# Sort flip-flops by clock gate, each gate's group in a serpentine, groups in the
+# serpentine of their centres
+# Neighbours behind one gate share a leaf of the clock tree, so few shift paths
+# span the skew between gated and free branches.
+proc scan_serpentine_by_gate {insts band} {
+  set groups {}
+  foreach inst $insts {
+    dict lappend groups [scan_gate_group $inst] $inst
+  }
+  set keyed {}
+  dict for {gate members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    set row [expr {$y / $band}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $gate [scan_serpentine $members $band]]
+  }
+  set sorted [lsort -integer -index 1 [lsort -dictionary -index 2 $keyed]]
+  set sorted [lsort -integer -index 0 $sorted]
+  set order {}
+  foreach item $sorted {
+    lappend order {*}[lindex $item 3]
+  }
+  puts "scan: [dict size $groups] clock gate groups"
+  return $order
+}
+
 # Stitch chains by location: chains is a list of {clock_port {chain indices}}
 # The word all stands for every scan_in port that no other clock names.
 proc scan_stitch {chains max_length} {
@@ -217,7 +264,11 @@ proc scan_stitch {chains max_length} {
     if {![dict exists $domains $root]} {
       error "scan: no flip-flop is clocked from $root"
     }
-    set flops [scan_serpentine [dict get $domains $root] $band]
+    if {[env_var_equals SCAN_ORDER_BY_GATE 1]} {
+      set flops [scan_serpentine_by_gate [dict get $domains $root] $band]
+    } else {
+      set flops [scan_serpentine [dict get $domains $root] $band]
+    }
     set count [llength $indices]
     set total [llength $flops]
     set start 0

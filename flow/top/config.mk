@@ -47,6 +47,8 @@ export POST_SYNTH_TCL = $(COMMON_DIR)/post_synth.tcl
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_CHAINS = clk {48 49 50 51 52 53 54 55 56 57 58 59} reg_clk {60}
 export SCAN_MAX_FLOPS = 1000
+# Chains follow clock gate groups, so that few shift paths cross between branches of the tree
+export SCAN_ORDER_BY_GATE = 1
 
 # Floorplan
 # DIE_AREA, CORE_AREA and the macro halo come from floorplan.py.

@@ -1,14 +1,16 @@
 # vsr top clock tree, routing and finishing settings
 
 # Clock tree: BUFx12 drivers, wire estimate on M5
-# The tiles' clock pins are sinks of their own tree, balanced by the insertion
-# delay that their Liberty views give.
+# The tiles' clock pins are fed after the tree, balanced against the insertion
+# delay that their Liberty view gives.
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
-export PRE_CTS_TCL = $(COMMON_DIR)/pre_cts.tcl
+export PRE_CTS_TCL = $(TOP_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
+export COMMON_DIR
 export SETUP_SLACK_MARGIN = 10
 
 # Routing and finishing
 export SKIP_REPORT_METRICS = 1
 export ADDITIONAL_GDS = $(TOP_TILE_VIEWS)/vsr_tile.gds
+export TOP_TILE_VIEWS

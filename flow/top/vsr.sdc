@@ -120,11 +120,12 @@ if {$mode eq "shift"} {
   set_output_delay {*}$register_clock -min 0 $register_scan_output
 }
 
-# In the flow's mode scan_en is left free for hold repair, but it switches only while the
-# clocks run at the shift rate. Its setup gets the nine core cycles of a shift period.
+# In the flow's mode scan_en is left free, so that shift paths get hold repair, but it
+# switches only while the clocks run at the shift rate. Its own paths get nine core cycles
+# and no hold check, in both clocks. The func and shift modes time it as it is.
 if {$mode eq "flow"} {
-  set_multicycle_path -setup 9 -from [get_ports scan_en]
-  set_multicycle_path -hold 8 -from [get_ports scan_en]
+  set_max_delay -ignore_clock_latency [expr {9 * $clk_period}] -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
 }
 
 # Both resets are asynchronous and feed only reset synchronizers.
