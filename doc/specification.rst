@@ -451,3 +451,50 @@ Main sizes and margins
    * - IR-drop split
      - 3% in all
      - 1% tile, 2% top
+
+Outline
+-------
+
+The outline follows from the tile's size at 58% utilization and from
+channels of at most 12 um. The tile's scan netlist holds 4,637 um2 of
+cells, expected to place at 4,544 um2, which with 52 um2 of taps fills 58%
+of a core of 81.648 x 97.2 um inside a 1.08 um margin. On the grid of sites
+and pin pitches that gives a tile of 83.808 x 99.36 um. The top places six
+tiles in the south row, five channels of 10.368 um between them and an
+8.208 um margin at each end, which gives the width. The height stacks the
+south band (37.8 um, the SRAM height of 33.6 um and its pins' hold buffers),
+the south row, the 10.8 um channel between the rows, the north row and a
+48.6 um strip for the hub's logic north of tiles 6 and 7, with 1.08 um at
+the bottom and the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Value
+   * - Bounding box width
+     - 6 x 83.808 + 5 x 10.368 + 2 x 8.208
+     - 571.104 um
+   * - Bounding box height
+     - 1.08 + 37.8 + 99.36 + 10.8 + 99.36 + 48.6 + 1.08
+     - 298.080 um
+   * - Notch
+     - north-east corner from x = 285.552 um and y = 149.040 um
+     - 285.552 x 149.040 um
+   * - Die area
+     - 571.104 x 298.080 less the notch
+     - 127,676 um2
+
+The bounding box runs from (0, 0) to (571.104, 298.080) um, and the notch
+takes the rectangle from (285.552, 149.040) to (571.104, 298.080) um.
+
+RTL freeze
+----------
+
+The RTL is frozen. Every unit is at full size and passes the bench, and the
+last changes came from the first layout: the result FIFO drives each lane
+of the bus from its own copy of the head select, and the command register
+loads whenever ``cmd_ready`` is high. From here on, a change to ``rtl/``
+needs a reason from a report, a review finding or a failing test, and its
+commit message names that reason.

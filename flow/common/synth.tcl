@@ -32,10 +32,9 @@ opt -purge
 techmap -map $::env(LATCH_MAP_FILE)
 
 # Gate the clock of every register bank with an enable
-# Kept replicas stay ungated, since their enable comes straight from a port.
 set gate_cell $::env(CLOCK_GATE_CELL)
 log_cmd clockgate -pos $gate_cell ENA:CLK:GCLK -tie_lo SE \
-  -min_net_size $::env(CLOCK_GATE_MIN_FLOPS) * a:keep %d
+  -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 tee -o $::env(REPORTS_DIR)/synth_clock_gates.txt select -count t:$gate_cell
 
 # Keep synthesis on the first Vt
