@@ -141,9 +141,9 @@ tile-views: $(TILE_VIEW_TARGET)
 	$(if $(filter 6_final,$(TILE_VIEW_STAGE)),cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/vsr_tile.gds)
 	ls -l $(TILE_VIEWS)
 
-# Layout picture of the placed tile, for the run records
+# Layout picture of a stage, for the run records
 .PHONY: tile-picture
-tile-picture: $(TILE_RESULTS)/3_place.odb
+tile-picture:
 	mkdir -p $(TILE_HOME)/pictures
-	PICTURE_ODB=$< PICTURE_PNG=$(TILE_HOME)/pictures/3_place.png PICTURE_WIDTH=1200 \
+	PICTURE_ODB=$(TILE_RESULTS)/$(TILE_STAGE).odb PICTURE_PNG=$(TILE_HOME)/pictures/$(TILE_STAGE).png PICTURE_WIDTH=1200 \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/common/picture.tcl
