@@ -17,6 +17,7 @@ include flow/tile.mk
 include flow/tests.mk
 include flow/coverage.mk
 include flow/signoff.mk
+include flow/checks.mk
 
 # CI: the tile flow through global placement, with its checks
 .PHONY: ci
