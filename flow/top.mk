@@ -53,7 +53,7 @@ $(TOP_KEYS)/cts.key: $(TOP_KEYS)/place.key top-force
 	@$(STAMP) $@ $(TOP_KEYS)/place.key $(TOP_CTS_FILES)
 
 $(TOP_KEYS)/route.key: $(TOP_KEYS)/cts.key top-force
-	@$(STAMP) $@ $(TOP_KEYS)/cts.key
+	@$(STAMP) $@ $(TOP_KEYS)/cts.key flow/top/pre_global_route.tcl
 
 $(TOP_KEYS)/final.key: $(TOP_KEYS)/route.key top-force
 	@$(STAMP) $@ $(TOP_KEYS)/route.key $(TOP_TILE_VIEWS)/vsr_tile.gds flow/top/pre_final_report.tcl

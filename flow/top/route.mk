@@ -11,6 +11,7 @@ export COMMON_DIR
 export SETUP_SLACK_MARGIN = 10
 
 # Routing and finishing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl
 export SKIP_REPORT_METRICS = 1
 export ADDITIONAL_GDS = $(TOP_TILE_VIEWS)/vsr_tile.gds
 export TOP_TILE_VIEWS
