@@ -24,3 +24,15 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "pre_global_route: $reshaped port shapes redrawn along their tracks"
+
+# Rename nets that share a name with an instance
+# The tile clock delay chain named its nets after their buffers, which a
+# Verilog reader rejects in the written netlist.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "pre_global_route: $renamed nets renamed apart from instances"
