@@ -1,29 +1,32 @@
-# Port shapes along their layer
+# West ports along their tracks
 # The floorplan drew the west ports on M4 as tall boxes across several
-# horizontal tracks, which leaves the router no access point (DRT-0074).
-# Each box on a horizontal layer is redrawn as a wire stub along its track.
+# horizontal tracks, which leaves the router no access point (DRT-0074), and
+# pin placement pushed the overlapping boxes up past the die (GRT-0209).
+# Each west port is redrawn at its planned position as a stub along its track.
+source $::env(WORK_HOME)/floorplan.tcl
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set reshaped 0
-foreach bterm [$block getBTerms] {
+foreach entry $floorplan(pins) {
+  lassign $entry name side position
+  if {$side ne "west"} continue
+  set bterm [$block findBTerm $name]
+  set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+  set width [$layer getWidth]
+  set tracks [[$block findTrackGrid $layer] getGridY]
+  set offset [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $offset}]
+  set y [expr {round($position * $dbu)}]
+  set y [expr {$offset + round(double($y - $offset) / $pitch) * $pitch}]
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      set layer [$box getTechLayer]
-      if {[$layer getDirection] ne "HORIZONTAL"} continue
-      set width [$layer getWidth]
-      if {[$box getDY] <= $width} continue
-      set x0 [$box xMin]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      set tracks [[$block findTrackGrid $layer] getGridY]
-      set offset [lindex $tracks 0]
-      set pitch [expr {[lindex $tracks 1] - $offset}]
-      set y [expr {$offset + round(double($y - $offset) / $pitch) * $pitch}]
       odb::dbBox_destroy $box
-      odb::dbBox_create $bpin $layer $x0 [expr {$y - $width / 2}] [expr {$x0 + 10 * $width}] [expr {$y + $width / 2}]
-      incr reshaped
     }
+    odb::dbBox_create $bpin $layer 0 [expr {$y - $width / 2}] [expr {10 * $width}] [expr {$y + $width / 2}]
   }
+  incr reshaped
 }
-puts "pre_global_route: $reshaped port shapes redrawn along their tracks"
+puts "pre_global_route: $reshaped west ports redrawn along their tracks"
 
 # Rename nets that share a name with an instance
 # The tile clock delay chain named its nets after their buffers, which a
