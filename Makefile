@@ -18,6 +18,7 @@ include flow/tests.mk
 include flow/coverage.mk
 include flow/signoff.mk
 include flow/checks.mk
+include flow/gatesim.mk
 
 # CI: the tile flow through global placement, with its checks
 .PHONY: ci

@@ -1,0 +1,67 @@
+# Gate-level scan shift and tile power
+
+GATESIM_OUT ?= build/gatesim
+GATESIM_THREADS ?= 3
+GATESIM_TILE_NETLIST ?= build/flow/vsr_tile/results/asap7/vsr_tile/base/6_final.v
+GATESIM_TILE_SPEF ?= build/flow/vsr_tile/results/asap7/vsr_tile/base/6_final.spef
+GATESIM_TOP_NETLIST ?= build/flow/vsr/results/asap7/vsr/base/6_final.v
+
+GATESIM_PYTHON ?= python3
+GATESIM_CELLS = $(GATESIM_PYTHON) tests/scan/cell_models.py
+GATESIM_SCAN = $(GATESIM_PYTHON) scripts/scan_shift.py --threads $(GATESIM_THREADS)
+GATESIM_POWER = $(GATESIM_PYTHON) scripts/power_tile.py --threads $(GATESIM_THREADS) \
+	--netlist $(GATESIM_TILE_NETLIST) --spef '$(GATESIM_TILE_SPEF)' --cells $(GATESIM_OUT)/cells/tile.v \
+	--out $(GATESIM_OUT)/power
+
+.PHONY: scan-shift-tile scan-shift-vsr scan-shift-bad power-tile power-bad
+
+# Cell models for each netlist set
+$(GATESIM_OUT)/cells/tile.v: $(GATESIM_TILE_NETLIST) tests/scan/cell_models.py
+	$(GATESIM_CELLS) --out $@ $(GATESIM_TILE_NETLIST)
+
+$(GATESIM_OUT)/cells/vsr.v: $(GATESIM_TOP_NETLIST) $(GATESIM_TILE_NETLIST) tests/scan/cell_models.py
+	$(GATESIM_CELLS) --out $@ --own fakeregfile_128x64 $(GATESIM_TOP_NETLIST) $(GATESIM_TILE_NETLIST)
+
+# Shift through the tile's six chains
+scan-shift-tile: $(GATESIM_OUT)/cells/tile.v
+	$(GATESIM_SCAN) --top vsr_tile --netlist $(GATESIM_TILE_NETLIST) --cells $< \
+		--clock clk --out $(GATESIM_OUT)/scan-tile
+
+# Shift through the top's 61 chains, with the tile netlist in all eight tiles
+scan-shift-vsr: $(GATESIM_OUT)/cells/vsr.v
+	$(GATESIM_SCAN) --top vsr --netlist $(GATESIM_TOP_NETLIST) --netlist $(GATESIM_TILE_NETLIST) \
+		--model rtl/fakeregfile_128x64.sv --cells $< \
+		--clock clk --clock reg_clk --out $(GATESIM_OUT)/scan-vsr
+
+# Two broken tile netlists, each of which must fail
+scan-shift-bad: $(GATESIM_OUT)/cells/tile.v
+	@for mode in swap cut; do \
+		$(GATESIM_PYTHON) scripts/scan_shift_break.py --mode $$mode --netlist $(GATESIM_TILE_NETLIST) \
+			--out $(GATESIM_OUT)/scan-bad/$$mode.v || exit 1; \
+		echo "scan-shift-bad: the $$mode netlist must fail"; \
+		if $(GATESIM_SCAN) --top vsr_tile --netlist $(GATESIM_OUT)/scan-bad/$$mode.v --cells $< \
+			--clock clk --out $(GATESIM_OUT)/scan-bad/$$mode; then \
+			echo "scan-shift-bad: FAIL, the $$mode netlist passed"; exit 1; \
+		fi; \
+	done; \
+	echo "scan-shift-bad: PASS, both broken netlists failed"
+
+# Activity windows from the top-level bench, with the tile netlist in every tile
+$(GATESIM_OUT)/power/windows.done: $(GATESIM_OUT)/cells/tile.v $(GATESIM_TILE_NETLIST) \
+		tests/power/power_tb.sv scripts/power_tile.py scripts/power_cases.py tb/vsr_tb.sv \
+		design.json $(wildcard rtl/*.sv) $(wildcard tests/cases/lanes4/*.hex)
+	@rm -f $@
+	$(GATESIM_POWER) --stage simulate
+	@touch $@
+
+# Full-load, partial-load, idle and spread power of the tile instance
+power-tile: $(GATESIM_OUT)/power/windows.done
+	$(GATESIM_POWER) --stage analyze
+
+# Activity read under a scope that holds no tile must fail
+power-bad: $(GATESIM_OUT)/power/windows.done
+	@echo "power-bad: activity from the wrong scope must fail"
+	@if $(GATESIM_POWER) --stage analyze --runs full,idle \
+		--scope power_tb/bench/dut --reports $(GATESIM_OUT)/power-bad; then \
+		echo "power-bad: FAIL, the check passed without the tile's activity"; exit 1; \
+	else echo "power-bad: PASS, the bad input failed as it must"; fi
