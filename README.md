@@ -9,61 +9,68 @@ holds eight hardened `vsr_tile` partitions (four lanes each), sixteen
 `fakeregfile_128x64` SRAMs, the feeders, the sequencer, the links between
 tiles, the four-stage carry ring and the register block.
 
-![Placed top](runs/009-top-place-flat-tile.png)
+![Routed tile](runs/010-tile-routed.png)
 
-The placed top of run 009: the L outline with the load-store notch to the
-north-east, tiles 6 and 7 and the hub in the north row, tiles 5 to 0 in the
-south row, and the SRAM pairs in the south band.
+The routed `vsr_tile` of run 010 (83.8 x 99.4 um), which passes `signoff`
+whole.
 
 ## Targets and results
 
-Figures come from the runs named (records in `runs/`); the README's figures
-are those of commit `52d6d57` and the runs after it. Timing at placement uses
-placement parasitics and ideal clocks; nothing has been routed yet, so no
-figure below is a sign-off figure.
+The figures below come from the runs named, whose records are in `runs/`,
+made on commits `e63bb7b` to `5c2f2e4`. The tile is routed and signed off.
+The top is not routed yet, so its figures are from its clock tree and first
+global route, with the tiles by their Liberty views.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | 32 elements a cycle | 32.0 (`bench_elements_per_cycle`) | `make test-bench` |
-| Lone scan | one chunk every 4 cycles | 4.00 cycles a chunk | `make test-bench` |
-| Bank read to result bus | at most 40 cycles | 27 | `make test-bench` |
-| Setup at SS, 5% OCV, 30 ps, tile | placed WNS no worse than -55 ps | +69.0 ps | run 007 |
-| Setup at SS, 5% OCV, 30 ps, top | placed WNS no worse than -55 ps | -44.9 ps | run 009 |
-| Tile utilization | 58% | 58.3% | run 007 |
-| Channels between tiles and rows | at most 12 um | 10.4 and 10.8 um | run 009 |
-| SLVT share | at most 32% of cells | 0.0% tile, 0.3% top | runs 007, 009 |
-| Flip-flops behind clock gates | at least 90% | 94% tile (run 006); 97% top (a Yosys count of the RTL, not the flow) | run 006 |
-| Scan chains | at most 1,000 flip-flops, one clock | 6 x 846 a tile; 12 on `clk` and 1 on `reg_clk` at the top | runs 007, 009 |
-| Cells | about 222,000 | 8 x 33,672 + 36,504 = 305,880 synthesized | runs 007, 009 |
-| Hold at FF, 8 ps | met | not run (no clock tree yet) | |
-| Idle and partial-load power | 15% and 40% of full load | not run | |
-| Static IR drop | 1% tile, 2% top | not run | |
-| DRC, LVS, sign-off | `signoff` PASS at both levels | not run | |
+| Throughput | 32 elements a cycle | 32.0 | bench (`make test-bench`) |
+| Lone scan (carry loop) | one chunk every 4 cycles | 4.00 cycles a chunk | bench |
+| Bank read to result bus | at most 40 cycles | 27 | bench |
+| Tile sign-off | `signoff` PASS | SIGNOFF PASS, setup +40.8 ps, hold +5.9 ps | run 010 |
+| Top setup at SS | met | -30.0 ps after the clock tree (flow estimate) | run 011 |
+| Top hold | met | -99.3 ps after the clock tree (flow estimate) | run 011 |
+| Top routing | routed to M7, sign-off | global route overflows (29,615) | run 011 |
+| Tile utilization | 58% | 58.3% placed, 64.2% routed (miss) | runs 007, 010 |
+| Channels between tiles and rows | at most 12 um | 10.4 and 10.8 um | run 011 floorplan |
+| SLVT share | at most 32% of cells | 0.58% tile (routed); top not routed | run 010 |
+| Flip-flops behind clock gates | at least 90% | 99.5% tile, 96.9% top (placed) | `make check-targets` |
+| Scan chains | at most 1,000 flip-flops, one clock | 6 of 845 or 846 a tile; 12 of 931 or 932 on `clk` and 1 of 90 on `reg_clk` at the top; every chain shifts | `make scan-shift-tile`, `scan-shift-vsr` |
+| Idle power | at most 15% of full load | 3.2% (0.86 of 27.23 mW, one tile) | `make power-tile` |
+| Partial-load power | at most 40% of full load | 44.1% (miss) | `make power-tile` |
+| One lane per tile | reported | 90.4% | `make power-tile` |
+| Static IR drop | 1% tile, 2% top | 0.46% tile; top not run | run 010 |
+| Line and branch coverage | 90% | 100% and 99.0% top, 100% tile | `make test-coverage` |
+| Mutants | 26 of 30, 14 of 20 | 24 of 30 (miss, listed), 20 of 20 | `make test-mutants` |
+| Cells | about 222,000 | 8 x 33,672 + 33,788 = 303,164 synthesized | runs 007, 011 |
 
 ## Status
 
-Done: the specification, interface and design review (`doc/`), the
-reference model, the full RTL at `LANES` = 4 (2 also passes every bench
-run), the self-checking bench with eleven runs, both levels synthesized and
-placed at full size within 5% of the period at SS, and the checks that
-`make ci` runs.
+The RTL is frozen (see the specification). The tile runs from RTL to GDS
+with `make tile-views`, and `signoff run signoff/vsr_tile.toml` passes whole
+(run 010, recorded in `runs/signoff.csv`). The top runs through its clock
+tree, and its first global route overflows, so the top has no GDS and no
+whole sign-off run. `signoff/pending` lists every open item with its figure.
 
 Open:
 
-- Mutants: 24 of 30 are caught over all modules (the bar is 26) and 20 of
-  20 in control logic. The six survivors cannot be reached from the ports,
-  and `signoff` did not try them for equivalence on a design of this size
+- Top routing. The tiles' abstracts block M1 to M6 and M7 runs vertically,
+  so no top-level net can run east or west over a tile, and the channels
+  around tile 4 overflow (run 011). The planned fix gives the top M6 over
+  the tiles and widens the row channel to 12 um.
+- Top clock tree. Registers sit between 647 and 813 ps of latency. Some
+  element-bus input registers lie 110 ps after the mean, which leaves hold
+  misses of about 100 ps at the bus and fails the port clock window.
+- Partial-load power is 44.1% of full load at `LANE_ENABLE` = 0x000000FF,
+  because a tile with no enabled lane still clocks its fix-up stages and
+  tree links.
+- Mutants: 24 of 30 over all modules (bar 26). The six survivors cannot be
+  reached from the ports, and `signoff` did not try them for equivalence
   ("the design is too large"), so the row in `signoff/pending` starts with
-  `tool:`. The project's own evidence stands in: SAT proofs of two of them
-  on the mutated modules, and the structural reason for each of the others,
-  given in that row. They were not committed as project checks.
-- The design holds about 306,000 cells against the requirement's estimate
-  of 222,000. `LANES` = 2 would come nearer in cells (about 175,000) but
-  halves the throughput to 16 elements a cycle, below the specification's
-  32, so `LANES` stays 4 (run 007).
-- Clock trees, routing, GDS, hand-off views, power, IR drop and a whole
-  `signoff run` have not been run. The tile views used by the top come from
-  the placed tile and carry no clock insertion delay.
+  `tool:`. Its reason gives the structural cause of each.
+- Cells: about 303,000 against the requirement's estimate of 222,000.
+  `LANES` = 2 would come nearer but halves the throughput, so `LANES` stays 4.
+- Not run: flat timing on extracted parasitics, the top's scan shift on its
+  routed netlist, its IR drop and every top-level layout check.
 
 ## Tools
 
@@ -79,15 +86,21 @@ The project needs these tools on the path:
 ## Use
 
     make ci                 # the test command: model tests, four-state check,
-                            # lock, design and bench at both levels, mutants,
-                            # tile flow through global placement with its
-                            # checks, and signoff --early at both levels
-    make tile-place         # tile from RTL to placement (build/flow/vsr_tile)
-    make tile-views         # the tile's LEF and Liberty for the top
-    make top-place          # top from RTL to placement (build/flow/vsr)
+                            # lock, design and bench at both levels, coverage,
+                            # mutants, tile flow through global placement with
+                            # its checks, and signoff --early at both levels
+    make tile-views         # tile from RTL to GDS and its views (build/flow/vsr_tile)
+    make top-grt            # top from RTL to global route (build/flow/vsr)
+    make top-final          # top to GDS
+    make -k signoff         # both levels to GDS and signoff run on each
+    make scan-shift-tile scan-shift-vsr    # shift every scan chain
+    make power-tile         # power at full load, idle and partial load
+    make flat-sta           # flat timing of the top with all tiles
+    make check-targets      # targets that signoff does not measure
 
 `build/` holds every result and is never committed. A flow stage is redone
-when the content of its inputs changes.
+when the content of its inputs changes. `make -k signoff` stops at the top's
+detailed route today, since its global route overflows.
 
 ## Layout
 
@@ -96,7 +109,8 @@ when the content of its inputs changes.
 | `rtl/` | SystemVerilog, one module per file; `vsr_pkg.sv` holds the sizes and pipeline edges |
 | `tb/` | The top-level bench and the four-state check bench |
 | `model/` | The bit-exact reference model and its tests |
-| `tests/` | The vector generator, its vectors in `tests/cases/`, and the four-state check script |
+| `tests/` | The vector generator and its vectors, the four-state check, and the scan and power benches |
+| `scripts/` | Floorplan, scan, power, flat timing and target checks |
 | `flow/` | ORFS configuration, constraints, floorplan, grid and hook scripts by level |
 | `signoff/` | Sign-off configurations, the locked limits and the pending list |
 | `doc/` | Specification, interface and design review |
