@@ -12,11 +12,12 @@ foreach entry $floorplan(pins) {
   set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($dbu)}]
   if {$side eq "south"} {
     set location [list $position 0]
+    set size [list $width [expr {10 * $width}]]
   } else {
     set location [list 0 $position]
+    set size [list [expr {10 * $width}] $width]
   }
-  place_pin -pin_name $name -layer $layer -location $location \
-    -pin_size [list $width [expr {10 * $width}]] -force_to_die_boundary
+  place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
   incr count
 }
 puts "pins: $count ports placed"

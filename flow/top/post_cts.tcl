@@ -87,7 +87,7 @@ foreach entry $drivers {
   lassign [$driver getLocation] x y
   for {set step 0} {$step < $count} {incr step} {
     set delay [odb::dbInst_create $block $buffer_master clk_tile_delay_${index}_$step]
-    set net [odb::dbNet_create $block clk_tile_delay_${index}_$step]
+    set net [odb::dbNet_create $block clk_tile_delayed_${index}_$step]
     $net setSigType CLOCK
     [$delay findITerm A] connect $input
     [$delay findITerm Y] connect $net
