@@ -6,13 +6,12 @@
 set copy_list $::env(RESULTS_DIR)/clock_gate_copies.txt
 tee -q -o $copy_list select -list-mod vsr_clock_gate*
 set handle [open $copy_list]
-set copies [split [string trim [read $handle]] "\n"]
+set copies [lsearch -all -inline -glob [split [read $handle] "\n"] {vsr_clock_gate$*}]
 close $handle
 
 # Retype their cells
 # The copies are left unused, and synthesis drops them with the hierarchy.
 foreach copy $copies {
-  if {$copy eq "" || $copy eq "vsr_clock_gate"} continue
   chtype -map $copy vsr_clock_gate
 }
 puts "canonicalize: [llength $copies] clock gate wrapper copies"
