@@ -64,10 +64,11 @@ abstracts block M1 to M6, and M7 runs vertically, so nothing can run east or
 west over a tile. Every horizontal top-level net must use the 10.4 um
 channels, the 10.8 um row channel or the band, and the read data of tiles 6
 and 7, the K1 and K2 links between the rows and the carry fan-out all meet
-around tile 4. An attempt with the tile's M6 opened between its straps
-(the abstract's M6 obstructions replaced by the tile's own shapes) gave the
-same report at iteration 5, so the edit did not reach the router; that
-question stays open.
+around tile 4. Three attempts to open M6 over the tiles on the loaded database (the tile's
+M6 obstruction replaced by its real shapes, removed, and removed with the
+M6 supply pins) left the congestion report byte for byte the same. The
+router's blockage count rose by the 3,288 added shapes but never fell, so
+the removals did not take effect, and the attempts say nothing about M6.
 
 Detailed routing was not started. The next step is a plan that gives the top
 horizontal capacity over the tiles: the tiles route to M5, their M6 carries
