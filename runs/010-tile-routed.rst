@@ -58,6 +58,16 @@ buffers. Detailed routing took 88 minutes and converged in eight passes::
      - n/a
      - 0.46% (3.2 mV), limit 1%
 
+The worst setup path at SS runs from a hold register of the local prefix
+into the K1 node's alignment stage::
+
+    Startpoint: g_hold[8].g_lane[3].local_register.q_value[24]$_DFFE_PP_
+    Endpoint: k1_node.aligned_y[9]$_DFFE_PP_
+                                        0.0408   slack (MET)
+
+The worst hold path at FF is a flag of the same registers into a stage's
+valid bit (+5.9 ps, against a flow margin of 12 ps).
+
 The utilization target of 58% holds at placement only. The tree and the
 hold repair add 4,300 cells, which take the routed tile to 64.2%.
 
