@@ -59,6 +59,13 @@ their tracks. Global routing then overflowed::
     busiest nets: bank[].storage.sram[].ram.read_data[] 4665,
                   k1_value[] 2507, lane_data[] 1669, result.beat_data[] 422
 
+The overflow fell slowly over the router's extra iterations, and the router
+then dropped the clock nets' non-default rules and began a second round::
+
+    iteration        5       10       15       20       25
+    gcells      20,000   10,454   10,832    7,000    5,378
+    overflow    29,615   13,583   22,467   10,169    8,009
+
 The congestion sits over tile 4 and the channels beside it. The tiles'
 abstracts block M1 to M6, and M7 runs vertically, so nothing can run east or
 west over a tile. Every horizontal top-level net must use the 10.4 um
@@ -92,7 +99,7 @@ to the 12 um limit.
      - 766 ps mean, 647 to 813 ps
    * - Global route
      - not run
-     - overflow 29,615 at iteration 5
+     - overflow 8,009 after 25 iterations
 
 Not run: detailed routing, GDS, the top's whole sign-off, flat timing with
 extracted parasitics, and the top's IR drop.

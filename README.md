@@ -29,7 +29,7 @@ global route, with the tiles by their Liberty views.
 | Tile sign-off | `signoff` PASS | SIGNOFF PASS, setup +40.8 ps, hold +5.9 ps | run 010 |
 | Top setup at SS | met | -30.0 ps after the clock tree (flow estimate) | run 011 |
 | Top hold | met | -99.3 ps after the clock tree (flow estimate) | run 011 |
-| Top routing | routed to M7, sign-off | global route overflows (29,615) | run 011 |
+| Top routing | routed to M7, sign-off | global route overflows (8,009 after 25 iterations) | run 011 |
 | Tile utilization | 58% | 58.3% placed, 64.2% routed (miss) | runs 007, 010 |
 | Channels between tiles and rows | at most 12 um | 10.4 and 10.8 um | run 011 floorplan |
 | SLVT share | at most 32% of cells | 0.58% tile (routed); top not routed | run 010 |
