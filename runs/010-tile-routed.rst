@@ -1,9 +1,10 @@
 Tile routed to GDS and signed off
 =================================
 
-``make tile-views`` ran the tile of run 007 through the clock tree, routing,
-fill and GDS on commit ``e63bb7b`` (the tile's RTL and scripts are the same
-at ``516d1d4``, where its keys were accepted unchanged), with eight threads.
+``make tile-views`` took the placed tile of run 007 through the clock tree,
+routing, fill and GDS with the scripts of commit ``e63bb7b``, with eight
+threads. Those stages are unchanged at ``1e2a939``, and a clean build of that
+commit gives the same synthesized netlist, byte for byte, as run 007.
 ``signoff run signoff/vsr_tile.toml`` then passed whole, and a second run
 with ``--record`` wrote ``runs/signoff.csv``::
 

@@ -8,5 +8,5 @@ run,level,stage,state,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 007,vsr_tile,3_place,commit 79fd008 RTL; flat synthesis and 0.2 um pins on the command line,69.0,0.0,-0.4,n/a,n/a,4586.2,32851,007-tile-flat.rst
 008,vsr,3_place,work tree key d76fc292cdc7 with the views of tile run 006,-11.0,-85.5,-12.6,n/a,n/a,101421.2,40585,008-top-place-tile-views.rst
 009,vsr,3_place,commit 52d6d57 with the placement hooks of this record and the views of tile run 007,-44.9,-75.7,-11.3,n/a,n/a,77737.9,40098,009-top-place-flat-tile.rst
-010,vsr_tile,6_final,commit e63bb7b; signoff PASS,40.8,0.0,5.9,0,0,5059.8,37160,010-tile-routed.rst
+010,vsr_tile,6_final,placement of run 007 and the stage scripts of e63bb7b (same at 1e2a939); signoff PASS,40.8,0.0,5.9,0,0,5059.8,37160,010-tile-routed.rst
 011,vsr,5_1_grt,commit 5c2f2e4 with the views of tile run 010,-30.0,-293.9,-99.3,8009,n/a,n/a,n/a,011-top-cts-grt.rst
