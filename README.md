@@ -17,7 +17,7 @@ whole.
 ## Targets and results
 
 The figures below come from the runs named, whose records are in `runs/`,
-made on commits `e63bb7b` to `5c2f2e4`. The tile is routed and signed off.
+made on commits `e63bb7b` to `4ce06dc`. The tile is routed and signed off.
 The top is not routed yet, so its figures are from its clock tree and first
 global route, with the tiles by their Liberty views.
 
@@ -59,7 +59,10 @@ Open:
   the tiles and widens the row channel to 12 um.
 - Top clock tree. Registers sit between 647 and 813 ps of latency. Some
   element-bus input registers lie 110 ps after the mean, which leaves hold
-  misses of about 100 ps at the bus and fails the port clock window.
+  misses of about 100 ps at the bus and fails the port clock window. A
+  second top run (run 012, with M6 opened over the tiles) placed at
+  -136.9 ps on the path from `res_ready` to `res_valid` and needed 11,024
+  hold buffers after the tree, which stopped it (RSZ-0060).
 - Partial-load power is 44.1% of full load at `LANE_ENABLE` = 0x000000FF,
   because a tile with no enabled lane still clocks its fix-up stages and
   tree links.
