@@ -332,8 +332,12 @@ valid input every datapath clock stops, which keeps idle power under 15% of
 full load. A disabled lane is not written to the banks and its registers do
 not load, which keeps 8 enabled lanes under 40% of full load. A tree node
 loads when either operand is present, because the tree column of a tile with
-no enabled lane must still pass its neighbour's total on. A disabled lane's
-result register loads 0 once and then stops. One enabled lane in every tile
+no enabled lane must still pass its neighbour's total on. The tree and carry
+fix-up adders of a disabled lane do not load, nor, in a tile with no enabled
+lane, do its prefix and carry input registers: the lane enables travel with
+the chunk to the carry fix-up for that purpose. The tile's output for a
+disabled lane is therefore stale, and the result stage sends 0 in its place.
+A disabled lane's result register loads 0 once and then stops. One enabled lane in every tile
 keeps each tree column running, and its power is measured and reported as
 well.
 
@@ -498,3 +502,16 @@ of the bus from its own copy of the head select, and the command register
 loads whenever ``cmd_ready`` is high. From here on, a change to ``rtl/``
 needs a reason from a report, a review finding or a failing test, and its
 commit message names that reason.
+
+Changes after the freeze, each with its reason:
+
+* The tile's tree and carry fix-up adders load only for enabled lanes, and its
+  prefix and carry input registers only when the tile has an enabled lane.
+  Reason: the power report of the routed tile of run 010 (``make power-tile``)
+  gave 44.1% of full-load power at partial load (``LANE_ENABLE`` =
+  ``0x000000FF``), against the 40% target, because a tile with no enabled
+  lane still clocked its fix-up stages on stage valid.
+* The result FIFO computes its next count, ``res_valid`` and ``hold`` request
+  both with and without a transfer, and ``res_ready`` selects between them.
+  Reason: placement of the top (run 012) reported the path from ``res_ready``
+  to ``res_valid`` as the worst setup path, at -136.9 ps.

@@ -71,13 +71,20 @@ module vsr_result
   // The bus is driven from the head entry, so that res_ready reaches only the
   // head selects, the count, res_valid and hold, and never a data enable
   // across the band.
+  // res_ready arrives late from the bus, so every register that it reaches
+  // takes one of two values computed without it: the count after the push
+  // alone, and that count less the transfer. res_ready only selects.
   logic [POINTER_W-1:0] write_pointer;
   logic [COUNT_W-1:0]   count;
+  logic [COUNT_W-1:0]   count_pushed;
+  logic [COUNT_W-1:0]   count_taken;
   logic [COUNT_W-1:0]   count_next;
   logic                 transfer;
 
   assign transfer = res_valid & res_ready;
-  assign count_next = count + COUNT_W'(push) - COUNT_W'(transfer);
+  assign count_pushed = count + COUNT_W'(push);
+  assign count_taken = count_pushed - 1'b1;
+  assign count_next = transfer ? count_taken : count_pushed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -90,9 +97,15 @@ module vsr_result
   end
 
   // Offer the head beat
+  logic valid_pushed;
+  logic valid_taken;
+
+  assign valid_pushed = count_pushed != '0;
+  assign valid_taken = count_taken != '0;
+
   always_ff @(posedge clk) begin
     if (port_rst) res_valid <= 1'b0;
-    else res_valid <= count_next != '0;
+    else res_valid <= transfer ? valid_taken : valid_pushed;
   end
 
   // Write the entries
@@ -167,10 +180,20 @@ module vsr_result
   assign {res_tag, res_index, res_last} = head_label;
 
   // Raise and release hold
+  logic hold_on_pushed;
+  logic hold_on_taken;
+  logic hold_off_pushed;
+  logic hold_off_taken;
+
+  assign hold_on_pushed = count_pushed >= COUNT_W'(HOLD_ON);
+  assign hold_on_taken = count_taken >= COUNT_W'(HOLD_ON);
+  assign hold_off_pushed = count_pushed <= COUNT_W'(HOLD_OFF);
+  assign hold_off_taken = count_taken <= COUNT_W'(HOLD_OFF);
+
   always_ff @(posedge clk) begin
     if (rst) hold_request <= 1'b0;
-    else if (count_next >= COUNT_W'(HOLD_ON)) hold_request <= 1'b1;
-    else if (count_next <= COUNT_W'(HOLD_OFF)) hold_request <= 1'b0;
+    else if (transfer ? hold_on_taken : hold_on_pushed) hold_request <= 1'b1;
+    else if (transfer ? hold_off_taken : hold_off_pushed) hold_request <= 1'b0;
   end
 
   // Flag a beat behind the bus

@@ -47,6 +47,9 @@ module vsr_tile
   logic                 hold_q;
   logic [E_OUT:E_IN]    stage_valid;
   logic [E_OUT:E_IN]    stage_fp;
+  logic [LANES-1:0]     stage_lanes [E_IN:E_FIXUP];
+  logic                 prefix_load;
+  logic                 carry_load;
 
   logic [31:0]          lane_value [LANES];
   logic [LANES-1:0]     lane_flag;
@@ -130,6 +133,27 @@ module vsr_tile
       end
     end
   end
+
+  // Lane enables along the pipeline, as far as the carry fix-up
+  // The fix-up adders of a disabled lane and, in a tile with no enabled lane,
+  // the prefix and carry registers never load: the result stage sends zero for
+  // a disabled lane, so their results are never read.
+  always_ff @(posedge clk) begin
+    if (!hold_q && in_valid) begin
+      stage_lanes[E_IN] <= in_enable;
+    end
+  end
+
+  for (genvar edge_index = E_IN + 1; edge_index <= E_FIXUP; edge_index++) begin : g_lanes
+    always_ff @(posedge clk) begin
+      if (!hold_q && stage_valid[edge_index-1]) begin
+        stage_lanes[edge_index] <= stage_lanes[edge_index-1];
+      end
+    end
+  end
+
+  assign prefix_load = stage_valid[E_PREFIX-1] & (|stage_lanes[E_PREFIX-1]);
+  assign carry_load = stage_valid[E_FIXUP-1] & (|stage_lanes[E_FIXUP-1]);
 
   assign out_valid = stage_valid[E_OUT];
 
@@ -445,7 +469,7 @@ module vsr_tile
   vsr_seg_register prefix_register (
     .clk       (clk),
     .hold      (hold_q),
-    .valid     (stage_valid[E_PREFIX-1]),
+    .valid     (prefix_load),
     .d_value   (tree_prefix_value),
     .d_flag    (tree_prefix_flag),
     .d_present (tree_prefix_present),
@@ -459,7 +483,7 @@ module vsr_tile
       .clk         (clk),
       .rst         (rst),
       .hold        (hold_q),
-      .valid       (stage_valid[E_PREFIX]),
+      .valid       (stage_valid[E_PREFIX] & stage_lanes[E_PREFIX][lane]),
       .fp          (stage_fp[E_PREFIX]),
       .a_value     (prefix_value),
       .a_flag      (prefix_flag),
@@ -477,7 +501,7 @@ module vsr_tile
   vsr_seg_register carry_register (
     .clk       (clk),
     .hold      (hold_q),
-    .valid     (stage_valid[E_FIXUP-1]),
+    .valid     (carry_load),
     .d_value   (carry_value),
     .d_flag    (1'b0),
     .d_present (carry_present),
@@ -491,7 +515,7 @@ module vsr_tile
       .clk         (clk),
       .rst         (rst),
       .hold        (hold_q),
-      .valid       (stage_valid[E_FIXUP]),
+      .valid       (stage_valid[E_FIXUP] & stage_lanes[E_FIXUP][lane]),
       .fp          (stage_fp[E_FIXUP]),
       .a_value     (carry_q_value),
       .a_flag      (carry_q_flag),
