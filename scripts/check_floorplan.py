@@ -62,8 +62,6 @@ def setting(name):
 
 
 # Check routing layers and scan settings
-if setting("MAX_ROUTING_LAYER") != target["max_routing_layer"]:
-    fail(f"MAX_ROUTING_LAYER is {setting('MAX_ROUTING_LAYER')}, not {target['max_routing_layer']}")
 for name in ("IO_PLACER_H", "IO_PLACER_V"):
     if setting(name) not in target["pin_layers"]:
         fail(f"{name} is {setting(name)}, not one of {sorted(target['pin_layers'])}")
@@ -83,6 +81,15 @@ dbu = block.getDbUnitsPerMicron()
 die = block.getDieArea()
 core = block.getCoreArea()
 top_layer = tech.findLayer(target["max_routing_layer"]).getRoutingLevel()
+
+# The flow's top routing layer lies at or below the level's top layer
+flow_layer = tech.findLayer(setting("MAX_ROUTING_LAYER"))
+if flow_layer is None or flow_layer.getType() != "ROUTING":
+    fail(f"MAX_ROUTING_LAYER {setting('MAX_ROUTING_LAYER')!r} is not a routing layer")
+elif flow_layer.getRoutingLevel() > top_layer:
+    fail(f"MAX_ROUTING_LAYER is {setting('MAX_ROUTING_LAYER')}, above {target['max_routing_layer']}")
+else:
+    note(f"MAX_ROUTING_LAYER is {setting('MAX_ROUTING_LAYER')}, at most {target['max_routing_layer']}")
 
 
 def microns(value):

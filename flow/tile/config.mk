@@ -25,9 +25,9 @@ export SCAN_ENABLE_PORT = scan_en
 export SCAN_CHAINS = clk all
 export SCAN_MAX_FLOPS = 1000
 
-# Routing layers
+# Routing layers: the tile stops at M5, so that the top runs east and west over it on M6
 export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M6
+export MAX_ROUTING_LAYER = M5
 
 # Settings of each stage
 include $(TILE_DIR)/synth.mk

@@ -6,18 +6,16 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails on M1 and M2, straps on M5 and M6, supply pins on M6
-# The top lands on the M6 straps from M7 through its own via stacks, with its own cut pitch.
-define_pdn_grid -name tile -voltage_domains CORE -pins {M6}
+# Rails on M1 and M2, straps and supply pins on M5
+# The tile uses nothing above M5, so that the top runs its horizontal wires
+# over it on M6. The top lands on the M5 straps from its own M6 straps.
+define_pdn_grid -name tile -voltage_domains CORE -pins {M5}
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
 
-# M5 every 20 rows, and M6 at the same pitch across it
+# M5 every 20 rows' width
 add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 \
-  -extend_to_boundary
 
 # Vias between the layers
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
-add_pdn_connect -grid tile -layers {M5 M6}

@@ -24,8 +24,13 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Tiles: via stacks from the M7 straps down to their M6 supply pins
+# Tiles: M6 straps across their M5 supply pins, joined to the M7 straps
+# The tiles use nothing above M5. Their M6 straps stand every 10.8 um, half the
+# density of the core's, so that most of M6 over a tile carries the top's
+# east-west wires.
 define_pdn_grid -name tiles -macro -cells vsr_tile -voltage_domains CORE
+add_pdn_stripe -grid tiles -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_connect -grid tiles -layers {M5 M6}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAMs: their M4 pins up to the band's M5 straps
