@@ -460,10 +460,12 @@ Outline
 -------
 
 The outline follows from the tile's size at 58% utilization and from
-channels of at most 12 um. The tile's scan netlist holds 4,637 um2 of
-cells, expected to place at 4,544 um2, which with 52 um2 of taps fills 58%
-of a core of 81.648 x 97.2 um inside a 1.08 um margin. On the grid of sites
-and pin pitches that gives a tile of 83.808 x 99.36 um. The top places six
+channels of at most 12 um. The tile's scan netlist holds 4,851 um2 of
+cells, expected to place at 4,753 um2, which with 52 um2 of taps fills 58%
+of a core of 85.536 x 97.2 um inside a 1.08 um margin. On the grid of sites
+and pin pitches that gives a tile of 87.696 x 99.36 um. (The tile was
+83.808 um wide before the lane-enable change listed under RTL freeze, which
+added 208 um2 of synthesized cells.) The top places six
 tiles in the south row, five channels of 10.368 um between them and an
 8.208 um margin at each end, which gives the width. The height stacks the
 south band (37.8 um, the SRAM height of 33.6 um and its pins' hold buffers),
@@ -478,20 +480,20 @@ the bottom and the top.
      - Derivation
      - Value
    * - Bounding box width
-     - 6 x 83.808 + 5 x 10.368 + 2 x 8.208
-     - 571.104 um
+     - 6 x 87.696 + 5 x 10.368 + 2 x 8.208
+     - 594.432 um
    * - Bounding box height
      - 1.08 + 37.8 + 99.36 + 10.8 + 99.36 + 48.6 + 1.08
      - 298.080 um
    * - Notch
-     - north-east corner from x = 285.552 um and y = 149.040 um
-     - 285.552 x 149.040 um
+     - north-east corner from x = 297.216 um and y = 149.040 um
+     - 297.216 x 149.040 um
    * - Die area
-     - 571.104 x 298.080 less the notch
-     - 127,676 um2
+     - 594.432 x 298.080 less the notch
+     - 132,891 um2
 
-The bounding box runs from (0, 0) to (571.104, 298.080) um, and the notch
-takes the rectangle from (285.552, 149.040) to (571.104, 298.080) um.
+The bounding box runs from (0, 0) to (594.432, 298.080) um, and the notch
+takes the rectangle from (297.216, 149.040) to (594.432, 298.080) um.
 
 RTL freeze
 ----------
@@ -510,7 +512,14 @@ Changes after the freeze, each with its reason:
   Reason: the power report of the routed tile of run 010 (``make power-tile``)
   gave 44.1% of full-load power at partial load (``LANE_ENABLE`` =
   ``0x000000FF``), against the 40% target, because a tile with no enabled
-  lane still clocked its fix-up stages on stage valid.
+  lane still clocked its fix-up stages on stage valid. The change costs
+  area: the synthesized tile went from 33,672 cells and 4,266.9 um2 to
+  35,727 cells and 4,474.7 um2 (+4.9%), of which the 82 added flip-flops
+  account for about 25 um2. Two narrower forms were synthesized for
+  comparison and not adopted: gating only the prefix and carry registers
+  (4,305.9 um2), which leaves the fix-up adders clocking, and masking the
+  adders' present bits with the lane enables instead of their valid
+  (4,423.0 um2).
 * The result FIFO computes its next count, ``res_valid`` and ``hold`` request
   both with and without a transfer, and ``res_ready`` selects between them.
   Reason: placement of the top (run 012) reported the path from ``res_ready``

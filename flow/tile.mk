@@ -137,7 +137,7 @@ tile-views: $(TILE_VIEW_TARGET)
 	$(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_OPENROAD_RUN)=$(CURDIR)/flow/tile/views.tcl \
 		RUN_LOG_NAME_STEM=views_$(corner) CORNERS=$(corner) VIEWS_DIR=$(TILE_VIEWS) \
 		VIEW_SOURCE=$(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb VIEW_ESTIMATE=$(if $(filter 6_final,$(TILE_VIEW_STAGE)),0,1) \
-		SDC_CLOCK_DRIVER=0 &&) true
+		SDC_CLOCK_DRIVER=0 VIEW_PROPAGATED=$(if $(filter 3_place,$(TILE_VIEW_STAGE)),0,1) &&) true
 	$(if $(filter 6_final,$(TILE_VIEW_STAGE)),cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/vsr_tile.gds)
 	ls -l $(TILE_VIEWS)
 
@@ -146,4 +146,5 @@ tile-views: $(TILE_VIEW_TARGET)
 tile-picture:
 	mkdir -p $(TILE_HOME)/pictures
 	PICTURE_ODB=$(TILE_RESULTS)/$(TILE_STAGE).odb PICTURE_PNG=$(TILE_HOME)/pictures/$(TILE_STAGE).png PICTURE_WIDTH=1200 \
+		PICTURE_SIGNALS=$(PICTURE_SIGNALS) \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/common/picture.tcl

@@ -14,6 +14,11 @@ if {[file exists $spef]} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
   puts "views: parasitics estimated from placement"
+  # A tile with its clock tree gives its insertion delay to the top's tree
+  if {[env_var_equals VIEW_PROPAGATED 1]} {
+    set_propagated_clock [all_clocks]
+    puts "views: clocks propagated through the tile's tree"
+  }
 } else {
   error "views: no parasitics at $spef"
 }
