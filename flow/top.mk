@@ -31,7 +31,7 @@ TOP_FLOORPLAN_FILES = flow/top/floorplan.py flow/top/pins.tcl flow/top/macros.tc
 	flow/top/post_floorplan.tcl flow/common/post_floorplan.tcl
 TOP_PLACE_FILES = flow/top/pre_global_place_skip_io.tcl flow/top/post_global_place_skip_io.tcl flow/common/post_global_place_skip_io.tcl \
 	flow/common/supply_connect.tcl flow/top/place_repair.tcl
-TOP_CTS_FILES = flow/top/route.mk flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/common/pre_cts.tcl flow/common/post_cts.tcl
+TOP_CTS_FILES = flow/top/route.mk flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/port_clocks.tcl flow/common/pre_cts.tcl flow/common/post_cts.tcl
 TOP_TOOLS = $(shell yosys -V) $(shell openroad -version)
 STAMP = $(PYTHON_EXE) flow/common/stamp.py
 
@@ -113,3 +113,11 @@ top-figures:
 top-report:
 	$(TOP_OPENROAD_RUN)=$(CURDIR)/flow/top/report.tcl RUN_LOG_NAME_STEM=report_$(TOP_STAGE) \
 		REPORT_ODB=$(TOP_STAGE).odb
+
+# Layout picture of a stage, for the run records; PICTURE_SIGNALS=1 leaves out the supply nets
+PICTURE_SIGNALS ?= 0
+.PHONY: top-picture
+top-picture:
+	mkdir -p $(TOP_HOME)/pictures
+	PICTURE_ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb PICTURE_PNG=$(TOP_HOME)/pictures/$(TOP_STAGE).png PICTURE_WIDTH=1200 \
+		PICTURE_SIGNALS=$(PICTURE_SIGNALS) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/common/picture.tcl

@@ -39,3 +39,12 @@ foreach net [$block getNets] {
   }
 }
 puts "pre_global_route: $renamed nets renamed apart from instances"
+
+# Capacity of the upper layers
+# The platform reserves 25% of every layer for the detailed router. M6 and M7
+# carry the top's long wires, with few pins, and the last overflow of run 013
+# (about 700, all horizontal, in the band under tile 3) needs horizontal room
+# there, so they keep 15% back.
+set_global_routing_layer_adjustment M6 0.15
+set_global_routing_layer_adjustment M7 0.15
+puts "pre_global_route: M6 and M7 adjusted by 0.15"
