@@ -12,7 +12,7 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
-# Cells, Vt and area, without taps
+# Cells, Vt and area, without taps, fill and decap
 set cells 0
 set slvt 0
 set flops 0
@@ -20,7 +20,7 @@ set area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
-  if {[string match TAPCELL* $name]} {
+  if {[string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} {
     continue
   }
   incr cells
