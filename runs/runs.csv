@@ -12,3 +12,4 @@ run,level,stage,state,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 011,vsr,5_1_grt,commit 5c2f2e4 with the views of tile run 010,-30.0,-293.9,-99.3,8009,n/a,n/a,n/a,011-top-cts-grt.rst
 012,vsr,4_1_cts,commit 4ce06dc with the tile LEF of run 010 less its M6 obstruction (not committed); stopped by RSZ-0060,-190.2,-5484.8,5.1,n/a,n/a,n/a,n/a,012-top-open-m6.rst
 013,vsr_tile,6_final,commits 1f9c8ba and f701ba4 (stage scripts of 453cfd6); routed on M2 to M5; signoff PASS,70.4,0.0,6.7,0,0,5298.2,39601,013-tile-m5.rst
+014,vsr,5_1_grt,commit dee557e with the views of tile run 013; global route allowed to end with congestion,-9.2,-10.3,8.9,1597,n/a,n/a,n/a,014-top-m6.rst

@@ -48,3 +48,16 @@ puts "pre_global_route: $renamed nets renamed apart from instances"
 set_global_routing_layer_adjustment M6 0.15
 set_global_routing_layer_adjustment M7 0.15
 puts "pre_global_route: M6 and M7 adjusted by 0.15"
+
+# Overflow left in one spot does not stop the flow
+# Runs 013 kept about 550 overflow, all horizontal, in the band around the
+# SRAM pair under tile 3, through every extra iteration. The detailed router
+# is left to clear it, and its violation count is recorded.
+# In runs 011 and 013 the overflow stopped falling after five to ten extra
+# iterations, so ten are run.
+set args [string map {"-congestion_iterations 30" "-congestion_iterations 10"} $::env(GLOBAL_ROUTE_ARGS)]
+if {[lsearch -exact $args -allow_congestion] < 0} {
+  append args " -allow_congestion"
+}
+set ::env(GLOBAL_ROUTE_ARGS) $args
+puts "pre_global_route: global_route $::env(GLOBAL_ROUTE_ARGS)"

@@ -9,71 +9,83 @@ holds eight hardened `vsr_tile` partitions (four lanes each), sixteen
 `fakeregfile_128x64` SRAMs, the feeders, the sequencer, the links between
 tiles, the four-stage carry ring and the register block.
 
-![Routed tile](runs/010-tile-routed.png)
+![Routed tile](runs/013-tile-m5.png)
 
-The routed `vsr_tile` of run 010 (83.8 x 99.4 um), which passes `signoff`
-whole.
+The routed `vsr_tile` of run 013 (87.7 x 99.4 um, routed on M2 to M5),
+which passes `signoff` whole.
 
 ## Targets and results
 
-The figures below come from the runs named, whose records are in `runs/`,
-made on commits `e63bb7b` to `4ce06dc`. The tile is routed and signed off.
-The top is not routed yet, so its figures are from its clock tree and first
-global route, with the tiles by their Liberty views.
+The figures below come from the runs named, whose records are in `runs/`:
+the tile from run 013 (commits `1f9c8ba` to `453cfd6`), the top from run 014
+(commit `dee557e`, global route settings of `pre_global_route.tcl` as
+committed with that record). The tile is routed and signed off. The top is
+globally routed, with its overflow in one spot of the SRAM band, and is not
+detail-routed yet, so its figures are flow estimates, with the tiles by
+their Liberty views.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 32 elements a cycle | 32.0 | bench (`make test-bench`) |
 | Lone scan (carry loop) | one chunk every 4 cycles | 4.00 cycles a chunk | bench |
 | Bank read to result bus | at most 40 cycles | 27 | bench |
-| Tile sign-off | `signoff` PASS | SIGNOFF PASS, setup +40.8 ps, hold +5.9 ps | run 010 |
-| Top setup at SS | met | -30.0 ps after the clock tree (flow estimate) | run 011 |
-| Top hold | met | -99.3 ps after the clock tree (flow estimate) | run 011 |
-| Top routing | routed to M7, sign-off | global route overflows (8,009 after 25 iterations) | run 011 |
-| Tile utilization | 58% | 58.3% placed, 64.2% routed (miss) | runs 007, 010 |
-| Channels between tiles and rows | at most 12 um | 10.4 and 10.8 um | run 011 floorplan |
-| SLVT share | at most 32% of cells | 0.58% tile (routed); top not routed | run 010 |
-| Flip-flops behind clock gates | at least 90% | 99.5% tile, 96.9% top (placed) | `make check-targets` |
-| Scan chains | at most 1,000 flip-flops, one clock | 6 of 845 or 846 a tile; 12 of 931 or 932 on `clk` and 1 of 90 on `reg_clk` at the top; every chain shifts | `make scan-shift-tile`, `scan-shift-vsr` |
-| Idle power | at most 15% of full load | 3.2% (0.86 of 27.23 mW, one tile) | `make power-tile` |
-| Partial-load power | at most 40% of full load | 44.1% (miss) | `make power-tile` |
-| One lane per tile | reported | 90.4% | `make power-tile` |
-| Static IR drop | 1% tile, 2% top | 0.46% tile; top not run | run 010 |
+| Tile sign-off | `signoff` PASS | SIGNOFF PASS, setup +70.4 ps, hold +6.7 ps | run 013 |
+| Top setup at SS | met | -9.2 ps after the clock tree (flow estimate) | run 014 |
+| Top hold | met | +8.9 ps after the clock tree, with 6,620 hold buffers (flow estimate) | run 014 |
+| Top routing | routed to M7, sign-off | global route overflow 1,597, all under tile 3's SRAM pair; no detailed route yet | run 014 |
+| Tile utilization | 58% | 58.0% placed, 64.2% routed (miss) | run 013 |
+| Channels between tiles and rows | at most 12 um | 10.4 and 10.8 um | run 014 floorplan |
+| Routing layers | tiles M1 to M6, top M7, M8 and M9 power | tile signals and supply up to M5 | `make check-targets` (tile) |
+| SLVT share | at most 32% of cells | 0.56% tile (routed); top not routed | `make check-targets` |
+| Flip-flops behind clock gates | at least 90% | 98.5% tile (routed), 96.9% top (placed, run 011) | `make check-targets` |
+| Scan chains | at most 1,000 flip-flops, one clock | 6 of 859 or 860 a tile, every chain shifts on the routed netlist; top: 61 chains shifted on the placed netlist of run 011 | `make scan-shift-tile`, `scan-shift-vsr` |
+| Idle power | at most 15% of full load | 3.5% (0.97 of 28.01 mW, one tile) | `make power-tile`, run 013 |
+| Partial-load power | at most 40% of full load | 14.4% (4.04 mW) | `make power-tile`, run 013 |
+| One lane per tile | reported | 72.7% (20.36 mW) | `make power-tile`, run 013 |
+| Static IR drop | 1% tile, 2% top | 0.36% tile; top not run | run 013 |
 | Line and branch coverage | 90% | 100% and 99.0% top, 100% tile | `make test-coverage` |
 | Mutants | 26 of 30, 14 of 20 | 24 of 30 (miss, listed), 20 of 20 | `make test-mutants` |
-| Cells | about 222,000 | 8 x 33,672 + 33,788 = 303,164 synthesized | runs 007, 011 |
+| Cells | about 222,000 | 8 x 35,727 + 33,797 = 319,613 synthesized | runs 013, 014 |
 
 ## Status
 
-The RTL is frozen (see the specification). The tile runs from RTL to GDS
-with `make tile-views`, and `signoff run signoff/vsr_tile.toml` passes whole
-(run 010, recorded in `runs/signoff.csv`). The top runs through its clock
-tree, and its first global route overflows, so the top has no GDS and no
-whole sign-off run. `signoff/pending` lists every open item with its figure.
+The RTL is frozen (see the specification, which lists the two changes made
+since, each with the report that called for it). The tile runs from RTL to
+GDS with `make tile-views`, and `signoff run signoff/vsr_tile.toml` passes
+whole (run 013, recorded in `runs/signoff.csv`). The top runs through its
+clock tree and global route; it has no detailed route, GDS or whole
+sign-off run yet. `signoff/pending` lists every open item with its figure.
 
 Open:
 
-- Top routing. The tiles' abstracts block M1 to M6 and M7 runs vertically,
-  so no top-level net can run east or west over a tile, and the channels
-  around tile 4 overflow (run 011). The planned fix gives the top M6 over
-  the tiles and widens the row channel to 12 um.
-- Top clock tree. Registers sit between 647 and 813 ps of latency. Some
-  element-bus input registers lie 110 ps after the mean, which leaves hold
-  misses of about 100 ps at the bus and fails the port clock window. A
-  second top run (run 012, with M6 opened over the tiles) placed at
-  -136.9 ps on the path from `res_ready` to `res_valid` and needed 11,024
-  hold buffers after the tree, which stopped it (RSZ-0060).
-- Partial-load power is 44.1% of full load at `LANE_ENABLE` = 0x000000FF,
-  because a tile with no enabled lane still clocks its fix-up stages and
-  tree links.
+- Top routing. With M6 free over the tiles, the placed top routes globally
+  without overflow, but after the clock tree and its 6,620 hold buffers an
+  overflow of 1,597 stays in the band under tile 3, beside the west SRAM of
+  its pair (run 014, picture in its record). Global route is allowed to end
+  with it (`-allow_congestion`), against the rule of starting detailed
+  routing only without overflow; the fix is in the floorplan.
+- Top clock tree. Each tile's clock is tapped from the free-running tree,
+  and clock gates whose port registers sit off the mean are moved. After
+  that, 78 of 4,381 port registers lie outside 55.5 ps of the mean
+  (worst 88.5 ps), and the tile pins land 41 ps early to 110 ps late,
+  because the chosen taps lie up to 370 um away.
+- Tile utilization is 64.2% routed against 58%: the floorplan sizes the
+  core at 58% of the scan netlist, and the tree and hold repair add 3,595
+  cells.
+- The lane-enable change cost 4.9% of the tile's synthesized area (see the
+  specification and run 013); the top's bounding box grew to 594.432 um.
 - Mutants: 24 of 30 over all modules (bar 26). The six survivors cannot be
   reached from the ports, and `signoff` did not try them for equivalence
-  ("the design is too large"), so the row in `signoff/pending` starts with
-  `tool:`. Its reason gives the structural cause of each.
-- Cells: about 303,000 against the requirement's estimate of 222,000.
+  ("the design is too large"; tried again on this commit, same result), so
+  the row in `signoff/pending` starts with `tool:`. Its reason gives the
+  structural cause of each.
+- Cells: about 320,000 against the requirement's estimate of 222,000.
   `LANES` = 2 would come nearer but halves the throughput, so `LANES` stays 4.
-- Not run: flat timing on extracted parasitics, the top's scan shift on its
-  routed netlist, its IR drop and every top-level layout check.
+- Not run on this commit: the top's detailed route, GDS and whole sign-off;
+  flat timing on extracted parasitics (flat timing of the placed top and
+  tile, ideal clocks: setup +55.4 ps at SS, hold -12.0 ps at FF); the top's
+  scan shift on a routed netlist; its IR drop and every top-level layout
+  check. `make -k signoff` stops at the top's detailed route.
 
 ## Tools
 
@@ -102,8 +114,8 @@ The project needs these tools on the path:
     make check-targets      # targets that signoff does not measure
 
 `build/` holds every result and is never committed. A flow stage is redone
-when the content of its inputs changes. `make -k signoff` stops at the top's
-detailed route today, since its global route overflows.
+when the content of its inputs changes. `scripts/congestion_map.py` draws a
+global route's overflow on the top's floorplan.
 
 ## Layout
 
