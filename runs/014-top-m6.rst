@@ -77,6 +77,24 @@ deviation. The fix belongs to the floorplan: room for horizontal wires
 beside the pair under tile 3, or the flag store and the handshake logic
 kept out of it.
 
+The global route itself then ended, after 21 minutes, but the flow's repair
+after it re-routes incrementally without that allowance, and stopped an hour
+into the stage::
+
+    global_route -end_incremental -congestion_report_file .../congestion_post_repair_design.rpt
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+With congestion allowed, the hook then skipped that repair
+(``SKIP_INCREMENTAL_REPAIR``), and global route ran again (19 minutes, the
+same 1,597 overflow). The power-recovery step that follows also re-routes
+incrementally, and stopped too::
+
+    global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The hook now gives every ``global_route`` call ``-allow_congestion`` while
+congestion is allowed, and global route ran a third time.
+
 .. image:: 014-top-congestion.png
 
 The overflowing gcells of the last global route (orange), on the outline,
