@@ -92,8 +92,27 @@ incrementally, and stopped too::
     global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
     [ERROR GRT-0116] Global routing finished with congestion.
 
-The hook now gives every ``global_route`` call ``-allow_congestion`` while
-congestion is allowed, and global route ran a third time.
+The hook then gave every ``global_route`` call ``-allow_congestion``, and in
+the third run the incremental call passed but left no routes behind it::
+
+    [WARNING GRT-0115] Global routing finished with congestion.
+    estimate_parasitics -global_routing
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+With the repair skipped and no power recovery (``RECOVER_POWER`` = 0),
+nothing changes between the stage's remaining incremental calls, so the hook
+skipped those calls, and global route ran a fourth time (18 minutes). The
+incremental calls were skipped as planned, but the antenna repair that
+follows left no routes behind it either, with the same EST-0005. The kit has
+no antenna rules and no diode cell (GRT-0246), so the hook now skips antenna
+repair as well, and global route was started a fifth time as this record
+was written; its outcome is not part of this record.
+
+A second experiment placed the top with a band 10.8 um taller (outline
+594.432 x 319.680 um) to give horizontal wires room beside the SRAMs. Its
+tree needed 11,226 hold buffers against 6,620, and before repair it read
+-264.8 ps of setup and -134.5 ps of hold; it had not reached global route
+when this record was written, and is not adopted.
 
 .. image:: 014-top-congestion.png
 

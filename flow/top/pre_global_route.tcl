@@ -62,14 +62,28 @@ if {[lsearch -exact $args -allow_congestion] < 0} {
 set ::env(GLOBAL_ROUTE_ARGS) $args
 # The flow re-routes incrementally after its repair and after power recovery,
 # and those calls have no such allowance: in run 014 they stopped on GRT-0232
-# and GRT-0116. Every global_route call gets it, and the repair after global
-# route is skipped, since its incremental re-route took an hour under
-# congestion; the repair after the clock tree stands.
+# and GRT-0116, and with the allowance the re-route left no routes for the
+# parasitics (EST-0005). The repair after global route is skipped, since its
+# incremental re-route took an hour under congestion (the repair after the
+# clock tree stands), and incremental calls with nothing to re-route are
+# skipped; every other global_route call gets the allowance.
+# Antenna repair after global route re-routes too, and under congestion it left
+# no routes for the parasitics (EST-0005, run 014). The kit has no antenna
+# rules and no diode cell (GRT-0246), so it is skipped.
 if {[string first -allow_congestion $args] >= 0} {
   set ::env(SKIP_INCREMENTAL_REPAIR) 1
+  set ::env(SKIP_ANTENNA_REPAIR) 1
   if {[info commands ::global_route_strict] eq ""} {
     rename ::global_route ::global_route_strict
     proc ::global_route {args} {
+      # With the repair skipped and no power recovery, nothing changes between
+      # the flow's remaining incremental calls, and an incremental re-route
+      # under congestion leaves no routes for the parasitics (EST-0005).
+      if {([lsearch -exact $args -start_incremental] >= 0 || [lsearch -exact $args -end_incremental] >= 0)
+          && $::env(SKIP_INCREMENTAL_REPAIR) && $::env(RECOVER_POWER) == 0} {
+        puts "pre_global_route: global_route $args skipped, nothing to re-route"
+        return
+      }
       if {[lsearch -exact $args -allow_congestion] < 0} {
         lappend args -allow_congestion
       }
