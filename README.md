@@ -18,8 +18,8 @@ which passes `signoff` whole.
 
 The figures below come from the runs named, whose records are in `runs/`:
 the tile from run 013 (commits `1f9c8ba` to `453cfd6`), the top from run 014
-(commit `dee557e`, global route settings of `pre_global_route.tcl` as
-committed with that record). The tile is routed and signed off. The top is
+(commit `dee557e` to the clock tree; global route with the hook of
+`b9dab72` and `8b95dd1`). The tile is routed and signed off. The top is
 globally routed, with its overflow in one spot of the SRAM band, and is not
 detail-routed yet, so its figures are flow estimates, with the tiles by
 their Liberty views.
@@ -63,7 +63,12 @@ Open:
   overflow of 1,597 stays in the band under tile 3, beside the west SRAM of
   its pair (run 014, picture in its record). Global route is allowed to end
   with it (`-allow_congestion`), against the rule of starting detailed
-  routing only without overflow; the fix is in the floorplan.
+  routing only without overflow; the fix is in the floorplan. The flow's
+  stage after global route then stopped four times on incremental re-routes
+  and antenna repair under congestion (GRT-0232, GRT-0116, EST-0005); the
+  hook now skips the repair, the empty incremental calls and antenna repair
+  (the kit has no antenna rules) while congestion is allowed. Detailed
+  routing has not started on a committed state.
 - Top clock tree. Each tile's clock is tapped from the free-running tree,
   and clock gates whose port registers sit off the mean are moved. After
   that, 78 of 4,381 port registers lie outside 55.5 ps of the mean
