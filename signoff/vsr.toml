@@ -46,3 +46,41 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped and stitched by the flow after synthesis"
+
+# The register port takes byte addresses of 32-bit words (interface, register
+# port): bits 1:0 of reg_addr are not used.
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "byte addresses of 32-bit registers: bits 1:0 are ignored (interface, register port)"
+
+# Clock and reset crossings (specification, register block and resets)
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["core_reset.first"]
+modes = ["func"]
+reason = "the core reset port into its two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["reg_reset.first"]
+modes = ["func"]
+reason = "the register port's reset into its two-flop synchronizer on reg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["registers.request_level", "registers.acknowledge_level", "registers.echo", "registers.reset_latched", "reg_rst"]
+reason = "the four-phase handshake's request and acknowledge levels, the core reset's latch and its echo, and the register domain's reset, each through a two-flop synchronizer into the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["registers.access_write", "registers.access_word", "registers.access_data"]
+reason = "captured on reg_clk when the request is taken and held until the acknowledge returns; the core end uses them only while the synchronized request level is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["registers.read_hold"]
+to = ["registers.reg_rdata"]
+reason = "held on clk while the acknowledge level is high; the register end loads it only when the synchronized acknowledge level rises"
