@@ -63,8 +63,11 @@ $(TOP_KEYS)/cts.key: $(TOP_KEYS)/place.key top-force
 $(TOP_KEYS)/route.key: $(TOP_KEYS)/cts.key top-force
 	@$(STAMP) $@ $(TOP_KEYS)/cts.key flow/top/pre_global_route.tcl
 
-$(TOP_KEYS)/final.key: $(TOP_KEYS)/route.key top-force | $(TOP_TILE_GDS)
-	@$(STAMP) $@ $(TOP_KEYS)/route.key $(TOP_TILE_GDS) flow/top/pre_final_report.tcl
+$(TOP_KEYS)/eco.key: $(TOP_KEYS)/route.key top-force
+	@$(STAMP) $@ $(TOP_KEYS)/route.key flow/top/eco_extract.tcl flow/top/eco.tcl
+
+$(TOP_KEYS)/final.key: $(TOP_KEYS)/eco.key top-force | $(TOP_TILE_GDS)
+	@$(STAMP) $@ $(TOP_KEYS)/eco.key $(TOP_TILE_GDS) flow/top/pre_final_report.tcl
 
 # Synthesis, with the tiles and SRAMs as black boxes
 $(TOP_RESULTS)/1_synth.odb: $(TOP_KEYS)/synth.key
@@ -93,19 +96,28 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_KEYS)/cts.key | $(TOP_RESULTS)/3_place.odb
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_KEYS)/route.key | $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ORFS) do-5_1_grt
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_KEYS)/route.key | $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_KEYS)/route.key | $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell
+
+# Fix-up after routing, on extracted parasitics: slew and hold repair, and the
+# changed nets routed again (eco_extract.tcl, eco.tcl)
+$(TOP_RESULTS)/5_route.odb: $(TOP_KEYS)/eco.key | $(TOP_RESULTS)/5_3_fillcell.odb
+	$(TOP_OPENROAD_RUN)=$(CURDIR)/flow/top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(TOP_OPENROAD_RUN)=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(TOP_RESULTS)/5_4_eco.odb $@
+	$(TOP_ORFS) do-5_route.sdc
 
 # Final report, netlist, SPEF and GDS with the tiles' layout
 $(TOP_RESULTS)/6_final.gds: $(TOP_KEYS)/final.key | $(TOP_RESULTS)/5_route.odb $(TOP_TILE_GDS)
 	$(TOP_ORFS) do-finish do-gds
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-droute top-route top-final
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-droute: $(TOP_RESULTS)/5_3_fillcell.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.gds
 

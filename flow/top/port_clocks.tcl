@@ -155,9 +155,14 @@ foreach name $names {
 }
 
 # Move each gate whose port registers sit off the mean
+# The second pass (after the tiles' chains) moves gates only when a port
+# register lies outside the window: in run 019 it moved 29 gates with none
+# outside, which raised the mean by 3 ps and the worst offset by 2.5 ps.
 set block [ord::get_db_block]
 set moved {}
+set skip_gates [expr {[info exists ::port_clocks_second_pass] && $outside == 0}]
 dict for {gate offsets} $groups {
+  if {$skip_gates} break
   set gate_mean [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
   set shift [expr {$gate_mean - $mean}]
   if {abs($shift) <= $tolerance} continue

@@ -17,11 +17,113 @@ if {[llength $paths] != 4} {
 set insertion [expr {([lindex $paths 1] + [lindex $paths 3]) / 2.0}]
 puts "post_cts: tile insertion delay [format %.1f $insertion] ps"
 
+
 # Place a buffer at a point, clear of the macros
 proc place_clock_buffer {inst x y} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+
+# Leaf buffers next to their registers
+# The tree builder places its buffers as if the tiles were not there, and
+# legalization then pushes a buffer that lands on a tile into the nearest
+# channel: in run 019, 35 leaf buffers stood 20 to 115 um from the centre of
+# their registers, and their nets gave the worst clock slews at sign-off (up to
+# 168 ps at TT against 60). Each such leaf moves to the centre of its
+# registers; a leaf whose registers spread over more than 120 um is split in
+# two by position, a new buffer driving the far half.
+proc leaf_sinks {inst} {
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    return {}
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^(BUF|CLKBUF|HB|ICG)} [$master getName]] || [$master isBlock]} {
+      return {}
+    }
+    lappend sinks $iterm
+  }
+  return $sinks
+}
+proc sink_box {sinks} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set n [llength $xs]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / $n}] [expr {[tcl::mathop::+ {*}$ys] / $n}] \
+    [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+}
+set dbu [$block getDbUnitsPerMicron]
+set moved_leaves 0
+set split_leaves 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]} continue
+  set sinks [leaf_sinks $inst]
+  if {[llength $sinks] == 0} continue
+  lassign [sink_box $sinks] cx cy x0 x1 y0 y1
+  lassign [$inst getLocation] bx by
+  if {abs($cx - $bx) + abs($cy - $by) <= 20 * $dbu} continue
+  if {($x1 - $x0) + ($y1 - $y0) > 120 * $dbu && [llength $sinks] >= 2} {
+    # Split along the longer side, at the median
+    set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 0 : 1}]
+    set keyed [lmap iterm $sinks {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]
+    set ordered [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+    set half [expr {[llength $ordered] / 2}]
+    set near [lrange $ordered 0 [expr {$half - 1}]]
+    set far [lrange $ordered $half end]
+    set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
+    set net [odb::dbNet_create $block [[[$inst findITerm Y] getNet] getName]_split]
+    $net setSigType CLOCK
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm Y] connect $net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [sink_box $near] cx cy
+    place_clock_buffer $inst $cx $cy
+    lassign [sink_box $far] fx fy
+    place_clock_buffer $twin $fx $fy
+    incr split_leaves
+  } else {
+    place_clock_buffer $inst $cx $cy
+    incr moved_leaves
+  }
+}
+if {$moved_leaves + $split_leaves} {
+  global_connect
+  detailed_placement
+}
+puts "post_cts: $moved_leaves leaf buffers moved to their registers, $split_leaves split in two"
+
+# Clock gates that drive an SRAM's clock pin
+# An ICGx1 gave 230 ps of slew at the SRAM's clock pin at SS (run 019), against
+# sign-off's 60 ps clock slew limit at TT.
+set sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set sram_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  foreach sink [[$output getNet] getITerms] {
+    if {[[[$sink getInst] getMaster] getName] eq "fakeregfile_128x64"} {
+      $inst swapMaster $sram_gate_master
+      incr sram_gates
+      break
+    }
+  }
+}
+if {$sram_gates} {
+  detailed_placement
+}
+puts "post_cts: $sram_gates SRAM clock gates sized to [$sram_gate_master getName]"
 
 # Time the register tree
 set ::clock_tree_built 1
@@ -115,12 +217,12 @@ proc choose_tap {px py want} {
     set cost [expr {abs($estimate - $want) + 0.1 * $distance}]
     if {$cost < $any_cost} {
       set any_cost $cost
-      set any [list $net $estimate $distance]
+      set any [list $net $estimate $distance $x $y]
     }
     if {$distance <= $::tap_reach && $estimate <= $want - $::tap_lead && $estimate >= $want - $::tap_depth
         && $estimate > $early_estimate} {
       set early_estimate $estimate
-      set early [list $net $estimate $distance]
+      set early [list $net $estimate $distance $x $y]
     }
   }
   if {$early ne {}} {
@@ -205,13 +307,37 @@ foreach entry $drivers {
 }
 set choose [lmap entry $drivers {lindex $entry 0}]
 set last_arrival [dict create]
+# Two rounds: the second, after the port registers' second pass, moves only the
+# chains, to the mean that pass leaves (run 019 ended the tiles' pins 19 ps
+# ahead of it, which came back as hold misses into the top's registers).
+for {set round 1} {$round <= 2} {incr round} {
+if {$round == 2} {
+  # Port registers again, with the tiles' chains on the tree: their load moves
+  # the arrivals under their taps (run 018: 34 port registers outside the
+  # window before the chains, 85 after). Leaves that feed a tile's driver stay.
+  tree_taps
+  set ::port_clocks_second_pass 1
+  source [file join [file dirname [info script]] port_clocks.tcl]
+  set mean $::port_clocks_mean
+  set target [expr {$mean - $insertion}]
+  puts "post_cts: register latency mean [format %.1f $mean] ps after the second port pass,\
+    tile pin target [format %.1f $target] ps"
+  set choose {}
+}
 for {set pass 1} {$pass <= 5} {incr pass} {
   set report {}
   foreach entry $drivers {
     lassign $entry index driver px py pin
     if {$index in $choose} {
-      lassign [choose_tap $px $py [expr {$target + [dict get $correction $index]}]] net estimate distance
+      lassign [choose_tap $px $py [expr {$target + [dict get $correction $index]}]] net estimate distance tx ty
       connect_tap $driver $net
+      # A far tap's wire is split: the driver stands halfway (run 019 tapped
+      # 340 um away for tile 0 and read 326 ps of slew at the driver's input).
+      if {$distance > 100.0} {
+        place_clock_buffer $driver [expr {($tx + $px) / 2}] [expr {($ty + $py) / 2}]
+      } else {
+        place_clock_buffer $driver $px [expr {$py + 2 * [$buffer_master getHeight]}]
+      }
       lappend report "tile $index tap [$net getName] ([format %.0f $distance] um, estimate [format %.0f $estimate])"
     }
     set_chain $index $driver $pin [dict get $chain $index]
@@ -248,19 +374,12 @@ for {set pass 1} {$pass <= 5} {incr pass} {
       dict set chain $index [expr {max(0, $count + round($error / [dict get $stage_delay $index]))}]
     }
   }
-  puts "post_cts: tile clock pass $pass: $report"
+  puts "post_cts: tile clock round $round pass $pass: $report"
   if {$worst <= 10.0 && [llength $choose] == 0} {
     break
   }
 }
-# Port registers again, with the tiles' chains on the tree: their load moves
-# the arrivals under their taps (run 018: 34 port registers outside the window
-# before the chains, 85 after). Leaves that feed a tile's driver stay.
-tree_taps
-source [file join [file dirname [info script]] port_clocks.tcl]
-set mean $::port_clocks_mean
-puts "post_cts: register latency mean [format %.1f $mean] ps after the second port pass,\
-  tile pin target [format %.1f [expr {$mean - $insertion}]] ps"
+}
 
 foreach entry $drivers {
   lassign $entry index driver px py pin

@@ -18,3 +18,8 @@ export TOP_TILE_VIEWS TOP_TILE_GDS
 
 # Global route may end with overflow only in an experiment (pre_global_route.tcl)
 export TOP_GRT_ALLOW_CONGESTION ?= 0
+
+# Fix-up after detailed routing (eco_extract.tcl, eco.tcl): slew margin in
+# percent, hold margin in ps
+export ECO_SLEW_MARGIN ?= 10
+export ECO_HOLD_MARGIN ?= 8
