@@ -59,6 +59,7 @@ foreach inst $locked {
 
 # Nets whose pins changed or moved lose their wires and are routed again
 set touched [dict create]
+set changed {}
 set new_cells 0
 set changed_cells 0
 foreach inst [$block getInsts] {
@@ -69,6 +70,7 @@ foreach inst [$block getInsts] {
   } else {
     incr new_cells
   }
+  lappend changed $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -76,13 +78,47 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# The cells that abut a new or changed cell get new pin access too: the router
+# stopped on run 019's fix-up with a flip-flop's scan enable pin left without
+# an access point (DRT-1231), on a net that no repair had touched. Their nets
+# are routed again as well.
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  foreach y [list [$box yMin] [expr {[$box yMin] - [$box getDY]}] [expr {[$box yMin] + [$box getDY]}]] {
+    if {![dict exists $rows $y]} continue
+    foreach entry [dict get $rows $y] {
+      lassign $entry x0 x1 other
+      if {$x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach} continue
+      incr neighbours
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        # Clock nets keep their wires unless a repair touched them
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
   }
 }
-puts "eco: $new_cells new cells, $changed_cells moved or resized, [dict size $touched] nets routed again"
+proc destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+destroy_wires [dict values $touched]
+puts "eco: $new_cells new cells, $changed_cells moved or resized, $neighbours cells beside them,\
+  [dict size $touched] nets routed again"
 global_route -end_incremental
 
 set_propagated_clock [all_clocks]
@@ -93,7 +129,33 @@ if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
 if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
   lappend arguments -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
 }
-detailed_route {*}$arguments
+# A pin left without an access point (DRT-1231) stops the router: its net
+# loses its wires too, and the router runs again, up to three times.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$arguments} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {$attempt >= 3 || [llength $pins] == 0} {
+    error "eco: detailed route failed: $message"
+  }
+  set nets {}
+  foreach {match pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for the pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  puts "eco: attempt $attempt stopped on [llength $nets] pins without access; their nets lose their wires"
+  # Their guides from global route stay in the database
+  destroy_wires $nets
+}
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets after the fix-up"
 }
