@@ -111,3 +111,42 @@ legalized only the new and changed cells, and took the wires off 3,834
 nets: those of the 440 new and 28 changed cells and of the 7,587 cells
 beside them. Its detailed route started with 7,621 violations after the
 first pass.
+
+That route took 60 minutes for its first pass and was 30% through the
+second after 20 more, at twelve threads: the first pass covers the whole
+die however few nets changed, and the nets of the cells beside the changed
+ones more than doubled the nets to route. At that pace it would have ended
+about 02:30, too late for a whole sign-off in the session, so it was
+stopped, and the final stage ran on the routed database without the
+fix-up::
+
+    cp 5_3_fillcell.odb 5_route.odb
+    make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/top/config.mk ... \
+        do-5_route.sdc do-finish do-gds          (NUM_CORES=14)
+
+``make top-final`` at this commit runs the fix-up instead. For the next
+run, the repairs move ahead of detailed routing: run 020's global-route
+repair met hold with its 10 ps margin and the routed top missed by 5.9 ps,
+and its slew repair passed 68 pins that routing then took over 320 ps, all
+of them buffers and gates on long top wires.
+
+Final stage
+-----------
+
+The final report (6_report, 8 minutes) and the GDS with the tiles' layout.
+Static drop of the top's grid in the flow's analysis, which gives the
+tiles no current: VDD 0.97%, VSS 0.75% (run 019: 1.17% and 1.07%).
+
+Cells at the top: 51,693 besides fill and taps (11,269 flip-flops, 16,844
+repair buffers, 1,984 clock buffers, 903 clock inverters and 345 clock
+gates), with 16 SRAMs and 8 tiles; 183,976 fill cells and 15,156 taps
+(run 019: 54,704 and 19,849 repair buffers).
+
+.. image:: 020-top-final.png
+
+The routed top (``make top-picture TOP_STAGE=6_final PICTURE_SIGNALS=1``).
+
+Sign-off
+--------
+
+SIGNOFF
