@@ -149,4 +149,77 @@ The routed top (``make top-picture TOP_STAGE=6_final PICTURE_SIGNALS=1``).
 Sign-off
 --------
 
-SIGNOFF
+``signoff run signoff/vsr.toml -j 14 --record`` ran whole, both modes, on
+this database in 66 minutes (drc alone 3,896 s on 360 of the die's 1,800
+windows). It printed::
+
+    SIGNOFF FAIL vsr (not signed off): 23 passed; failed: ir, levels,
+      record; open: mutants, slack, clocks, electrical; not applicable:
+      frozen, antenna, rebuilt, faults
+
+ir, levels and record failed only on their pending rows ("nothing fails
+under the pending row"), which were then removed: each of their own items
+passed. By check:
+
+- pass: lock, design, size, bench, placement, structure, equiv, coverage,
+  parasitics, corners, crossings, grid, macros, gatesim, power (399.9 mW),
+  routing, lvs, rtl, exceptions, constrained, sdc, drc (366,540 markers in
+  17 rules that stock blocks break too, not judged), goals; ir, levels and
+  record apart from their rows.
+- ir: 1.95% on VDD (13.7 mV, at the SRAM ``bank[6].storage.sram[0]``) and
+  1.90% on VSS, against 2%, over the 55 M9 pin shapes of each net. The
+  tiles sit at 8.8 mV; the SRAMs, whose current enters at their M4 pins,
+  are now the worst (run 019: 5.7% at the tiles).
+- slack: setup passes at SS, TT and FF in both modes (+18.5 ps). Hold::
+
+    hold/func/SS: -1.9 ps, scan_in[50] to result.entry_data[0][581] SI;
+      1 of 27433 endpoints
+    hold/func/TT: -1.3 ps, feeder.current_lanes[1] to
+      ring.arrival_value[2] SI; 1 endpoint
+    hold/func/FF: -5.9 ps, the same path; 63 endpoints, 144.8 ps in all
+
+- electrical: 68 pins over 320 ps of slew at SS (worst ``place12431/Y``
+  471.6 ps), 7 at TT and 5 at FF, as the flow read before the fix-up.
+- clocks: clock slew over 60 ps at 17 of 11,269 pins at TT (worst 92.4 ps
+  on ``result.entry_live[0][24]``; run 019: 159 pins, 168.4 ps). Port skew
+  78.6 ps at SS on 4 of 4,398 port registers (worst
+  ``registers.lane_enable[30]``, 695.2 ps against a mean of 616.6 ps). In
+  the flow's timing (SS, 6_final.spef) that register's clock runs through
+  the 20-buffer delay chain ahead of the register tree, then
+  ``clkbuf_1_0_1_clk_regs``, two repair buffers on a long branch
+  (``max_length13255``, and ``wire13254`` with 63.5 ps) and its leaf: the
+  port pass at the tree saw it inside the window.
+- mutants: 24 of 30, the ``tool:`` row; the survivors were again not tried
+  for equivalence ("the design is too large").
+
+Other checks on this top
+------------------------
+
+- ``make flat-sta FLAT_STAGE=signoff`` (both levels' sign-off netlists and
+  parasitics, all eight tiles flat)::
+
+    func SS   setup +9.3 ps   hold -12.0 ps (1 endpoint: scan_in[50] to
+              result.entry_data[0][581] SI)
+    func FF   setup +226.8    hold -6.3 ps (TNS -404.0 ps; worst inside tile
+              0, g_fixup[1].fixup_node.summed_sum[4] to its sum_flag)
+    shift SS  hold +2.6 ps;   shift FF  hold -6.3 ps (as func)
+
+- ``make scan-shift-vsr``: all 61 chains shift on the routed netlist
+  (52,509 scan flip-flops; 8 minutes).
+- ``make check-targets``: every target passes but tile utilization
+  (64.17%): SLVT 0.66% of both levels' cells, 98.14% of flip-flops behind
+  clock gates, channels 10.368 and 10.8 um, top signals to M7 and supply
+  to M9, drop 1.954% at the top and 2.310% in all.
+
+Next
+----
+
+- Hold and slew before detailed routing: a larger hold margin and a slew
+  margin in the global-route repair, from this run's differences (hold
+  -5.9 ps routed after +10.0 ps at global route; 68 slews over the limit
+  after none), so that the routed top needs no fix-up; or a fix-up that
+  swaps threshold flavours only (the kit's L, SL and R cells share their
+  layout), which needs no routing.
+- Port skew: the port pass to count the repair buffers on the register
+  tree, or those branches to be kept free of repair buffers.
+- IR: the SRAMs' supply pins, now the worst point at 1.95%.

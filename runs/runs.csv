@@ -18,4 +18,4 @@ run,level,stage,state,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 017,vsr,5_1_grt,commit 2d1d1d1 with runs/017-top-input-lead.patch (input registers 30 ps ahead of the mean; lane enables at their clock gates); second work area,-22.0,-38.4,10.0,0,n/a,n/a,n/a,017-top-input-lead.rst
 018,vsr_tile,6_final,commit 5e4afb2 (tile inputs as in run 013) from an empty work area; signoff PASS,70.4,0.0,6.7,0,0,5298.2,39601,018-rebuild-early-views.rst
 019,vsr,6_final,commit a522352 with the views of tile run 018; routed (0 router violations) and GDS; whole signoff stopped at 45 minutes before drc and levels; fails on hold and on a final database without the router's patches,24.2,0.0,-30.0,0,0,n/a,54704,019-top-routed.rst
-020,vsr,6_final,commit 35f9d82 with the views of tile run 018; denser grid over the tiles; routed in detail (0 router violations); fix-up after routing stopped and GDS made without it; flow timing on extracted parasitics,18.5,0.0,-5.9,0,0,n/a,51693,020-top-grid-eco.rst
+020,vsr,6_final,commit 35f9d82 with the views of tile run 018; denser grid over the tiles; routed in detail (0 router violations) and GDS without the fix-up after routing; whole signoff: 23 checks pass (drc lvs routing ir levels among them) and hold slew clocks mutants stay open,18.5,0.0,-5.9,0,0,7875.8,51693,020-top-grid-eco.rst

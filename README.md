@@ -19,10 +19,9 @@ which passes `signoff` whole.
 The figures below come from the runs named, whose records are in `runs/`:
 the tile from run 018 (commit `5e4afb2`, the tile's inputs as in run 013,
 which gave the same figures), the top from run 020 (commit `35f9d82`,
-routed in detail) or run 019 (commit `a522352`, routed to GDS) as named,
-and earlier runs where named. The tile is routed and signed off. The top's
-timing figures below are the flow's, on extracted parasitics with the tiles
-by their Liberty views.
+routed to GDS, and its whole `signoff` run) and earlier runs where named.
+The tile is routed and signed off. The top is routed to GDS; its whole
+sign-off run leaves hold, slew and two clock items open (see Status).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -30,19 +29,19 @@ by their Liberty views.
 | Lone scan (carry loop) | one chunk every 4 cycles | 4.00 cycles a chunk | bench |
 | Bank read to result bus | at most 40 cycles | 27 | bench |
 | Tile sign-off | `signoff` PASS | SIGNOFF PASS, setup +70.4 ps, hold +6.7 ps | runs 013, 018 |
-| Top setup at SS | met | +18.5 ps on extracted parasitics before the fix-up (flow mode) | run 020 |
-| Top hold | met | -5.9 ps (miss) on 66 endpoints before the fix-up (extracted parasitics, flow mode); run 019: -30.0 ps | run 020 |
-| Top routing | routed to M7, sign-off | routed in detail on M2 to M7, 0 violations in the router (runs 019, 020); the sign-off's route check passes on run 019's final database | runs 019, 020 |
+| Top setup | met | +18.5 ps, SS, TT and FF in both modes (`signoff`) | run 020 |
+| Top hold | met | -5.9 ps at FF on 63 endpoints, -1.9 ps at SS and -1.3 ps at TT on one each (miss, `signoff`); run 019: -30.0 ps | run 020 |
+| Top routing | routed to M7, sign-off | routed in detail on M2 to M7, 0 violations in the router; `signoff` routing, drc (360 of 1,800 windows) and lvs pass | run 020 |
 | Tile utilization | 58% | 58.0% placed, 64.2% routed (miss) | run 013 |
-| Channels between tiles and rows | at most 12 um | 10.4 and 10.8 um | run 016 floorplan |
-| Routing layers | tiles M1 to M6, top M7, M8 and M9 power | tile signals and supply up to M5; top signals on M2 to M7 (run 019) | `make check-targets` (tile), route log (top) |
-| SLVT share | at most 32% of cells | 0.56% tile (routed); top 2,047 of 54,704 cells (3.7%, run 019, fix-up log) | `make check-targets` |
-| Flip-flops behind clock gates | at least 90% | 98.5% tile (routed), 96.9% top (placed, run 011) | `make check-targets` |
+| Channels between tiles and rows | at most 12 um | 10.368 and 10.8 um | `make check-targets`, run 020 |
+| Routing layers | tiles M1 to M6, top M7, M8 and M9 power | tile signals and supply up to M5; top signals up to M7, supply up to M9 | `make check-targets`, run 020 |
+| SLVT share | at most 32% of cells | 0.66% of both levels' 368,501 cells (tile 221 of 39,601, top 682 of 51,693) | `make check-targets`, run 020 |
+| Flip-flops behind clock gates | at least 90% | 98.14% of both levels' 52,509 flip-flops | `make check-targets`, run 020 |
 | Scan chains | at most 1,000 flip-flops, one clock | 6 of 859 or 860 a tile, every chain shifts on the routed netlist; top: all 61 chains shift on the netlist of run 016 after global route | `make scan-shift-tile`, `scan-shift-vsr` |
 | Idle power | at most 15% of full load | 3.5% (0.97 of 28.01 mW, one tile) | `make power-tile`, run 013 |
 | Partial-load power | at most 40% of full load | 14.4% (4.04 mW) | `make power-tile`, run 013 |
 | One lane per tile | reported | 72.7% (20.36 mW) | `make power-tile`, run 013 |
-| Static IR drop | 1% tile, 2% top | 0.36% tile; top 5.7% with the tiles' current at sign-off (miss, run 019); run 020's grid, tried on run 019's placed top: 9.7 mV (1.5% of 0.63 V) in the flow's analysis at SS | runs 013, 019, 020 |
+| Static IR drop | 1% tile, 2% top | 0.36% tile; top 1.95% VDD, 1.90% VSS (`signoff`, with the tiles' current; run 019: 5.7%); 2.31% in all | runs 013, 020 |
 | Line and branch coverage | 90% | 100% and 99.0% top, 100% tile | `make test-coverage` |
 | Mutants | 26 of 30, 14 of 20 | 24 of 30 (miss, listed), 20 of 20 | `make test-mutants` |
 | Cells | about 222,000 | 8 x 35,727 + 33,797 = 319,613 synthesized | runs 013, 014 |
@@ -53,59 +52,55 @@ The RTL is frozen (see the specification, which lists the two changes made
 since, each with the report that called for it). The tile runs from RTL to
 GDS with `make tile-views`, and `signoff run signoff/vsr_tile.toml` passes
 whole (runs 013 and 018, recorded in `runs/signoff.csv`). The top runs from
-RTL to GDS with `make top-final`. Run 019 (commit `a522352`) was the first
-routed top with a GDS; its whole sign-off run was stopped at 45 minutes.
-Run 020 (commit `35f9d82`, record in `runs/020-top-grid-eco.rst`) adds a
-denser supply grid over the tiles, a reworked completion of the clock tree
-and a fix-up stage after detailed routing (`make top-route`). Its detailed
-route converged with no violation; the figures below that name run 020
-are the flow's, on parasitics extracted from it before the fix-up.
-`signoff/pending` lists every open item with its figure.
+RTL to GDS with `make top-final`. Run 020 (commit `35f9d82`, record in
+`runs/020-top-grid-eco.rst`) is the latest top: a denser supply grid over
+the tiles, a reworked completion of the clock tree, detailed route with no
+violation, and a GDS made from the routed database without the fix-up
+stage that `make top-route` runs (that stage's detailed route took an hour
+a pass and was stopped). Its whole `signoff run signoff/vsr.toml` (both
+modes, recorded in `runs/signoff.csv`) passes 23 checks, among them drc,
+lvs, routing, ir, levels, crossings, equiv, rtl and gatesim, and leaves
+four open, each in `signoff/pending` with its figure:
 
-Open:
+- Hold: -5.9 ps at FF on 63 endpoints, -1.9 ps at SS and -1.3 ps at TT on
+  one each (run 019: -30.0 ps). Setup passes everywhere (+18.5 ps).
+- Slew: 68 pins over 320 ps at SS (worst 471.6 ps), 7 at TT, 5 at FF,
+  buffers and gates on long top wires that the global-route repair passed
+  on estimated wires.
+- Clocks: 17 of 11,269 clock pins over 60 ps of slew at TT (worst
+  92.4 ps; run 019: 159 pins, 168.4 ps), and 4 port registers beyond the
+  55.5 ps window at SS (worst `registers.lane_enable[30]`, 78.6 ps), whose
+  leaf sits behind two repair buffers on a long branch of the register
+  tree.
+- Mutants: 24 of 30 over all modules (bar 26). The six survivors cannot be
+  reached from the ports, and `signoff` did not try them for equivalence
+  ("the design is too large", again on run 020), so the row in
+  `signoff/pending` starts with `tool:`. Its reason gives the structural
+  cause of each.
 
-- Top hold and slew. Before the fix-up, run 020 reads hold -5.9 ps on 66
-  endpoints and 68 pins over the 320 ps slew limit at SS (run 019: -30.0 ps
-  on 295 endpoints). The fix-up (`flow/top/eco.tcl`) repairs both on
-  extracted parasitics and routes the changed nets again; its result and
-  the whole sign-off of run 020 are in the run record once they exist.
-- Top static IR drop. Run 019 read 5.7% at the tiles against 2%: the
-  sign-off's analysis draws each tile's current at the centres of its M5
-  supply pins. The grid of run 020 (tiles' M6, and M7, every 5.4 um, M8
-  every 7.2 um, M9 every 10.8 um), tried on run 019's placed top, read
-  9.7 mV in the flow's analysis where run 019's grid read 43.8 mV; the
-  sign-off's figure for run 020 is not yet measured.
-- Top clock tree. Each tile's clock is tapped within 120 um of its pin and
-  padded by a buffer chain, retargeted after the port registers' second
-  pass (run 020: tile pins 473 to 487 ps against 481.2 ps). Port registers
-  are held within 55.5 ps of the mean by moving clock gates and leaf
-  buffers (run 020 at the tree: worst 41.2 ps). Leaf buffers stand at
-  their registers, and SRAM clock gates are ICGx4, against the clock slews
-  that run 019's sign-off read (168 ps at TT against 60 ps).
-- Run 019's sign-off passed lock, design, bench, size, coverage, gatesim,
-  equiv, rtl, placement, macros, grid, parasitics, corners, power, antenna
-  (N/A in the kit), sdc, constrained and exceptions; `--only` runs on its
-  final database then passed routing, lvs, drc (360 of 1,800 windows),
-  crossings and structure, the last two with the entries now in
-  `signoff/vsr.toml`.
+The next run moves the hold and slew repairs ahead of detailed routing (or
+swaps threshold flavours on the routed top, which needs no routing), and
+keeps repair buffers off the register tree's port branches.
+
+Other items:
+
+- Static IR drop at the top is 1.95% against 2% (run 020); the SRAMs'
+  supply pins are now the worst point, and the tiles sit at 8.8 mV.
 - Tile utilization is 64.2% routed against 58%: the floorplan sizes the
   core at 58% of the scan netlist, and the tree and hold repair add 3,595
   cells.
 - The lane-enable change cost 4.9% of the tile's synthesized area (see the
   specification and run 013); the top's bounding box grew to 594.432 um.
-- Mutants: 24 of 30 over all modules (bar 26). The six survivors cannot be
-  reached from the ports, and `signoff` did not try them for equivalence
-  ("the design is too large"; tried again in run 019, same result), so
-  the row in `signoff/pending` starts with `tool:`. Its reason gives the
-  structural cause of each.
 - Cells: about 320,000 against the requirement's estimate of 222,000.
   `LANES` = 2 would come nearer but halves the throughput, so `LANES` stays 4.
-- Flat timing on extracted parasitics (`make flat-sta FLAT_STAGE=final`) of
-  run 019's top with run 018's tile: setup -3.0 ps at SS (result data
-  output ports), hold -30.6 ps at SS and -30.4 ps at FF, as the top's own
-  timing read. The scan shift on run 019's routed netlist passes every
-  chain (`make scan-shift-vsr`, 8 minutes). Neither has run on run 020.
-  `make check-targets` has not run on a routed top.
+- Flat timing of run 020's top with all eight copies of run 018's tile, on
+  both levels' sign-off netlists and parasitics (`make flat-sta
+  FLAT_STAGE=signoff`): setup +9.3 ps at SS; hold -12.0 ps at SS on the
+  same scan-input path that the top's own timing reads at -1.9 ps, and
+  -6.3 ps at FF with its worst inside tile 0, which the tile alone times
+  with margin. The scan shift on run 020's routed netlist passes all 61
+  chains (`make scan-shift-vsr`). `make check-targets` on the routed
+  levels passes every target but tile utilization.
 
 ## Tools
 
