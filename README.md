@@ -37,7 +37,7 @@ sign-off run leaves hold, slew and two clock items open (see Status).
 | Routing layers | tiles M1 to M6, top M7, M8 and M9 power | tile signals and supply up to M5; top signals up to M7, supply up to M9 | `make check-targets`, run 020 |
 | SLVT share | at most 32% of cells | 0.66% of both levels' 368,501 cells (tile 221 of 39,601, top 682 of 51,693) | `make check-targets`, run 020 |
 | Flip-flops behind clock gates | at least 90% | 98.14% of both levels' 52,509 flip-flops | `make check-targets`, run 020 |
-| Scan chains | at most 1,000 flip-flops, one clock | 6 of 859 or 860 a tile, every chain shifts on the routed netlist; top: all 61 chains shift on the netlist of run 016 after global route | `make scan-shift-tile`, `scan-shift-vsr` |
+| Scan chains | at most 1,000 flip-flops, one clock | 6 of 859 or 860 a tile, every chain shifts on the routed netlist; top: all 61 chains (52,509 flip-flops) shift on the routed netlist of run 020 | `make scan-shift-tile`, `scan-shift-vsr` |
 | Idle power | at most 15% of full load | 3.5% (0.97 of 28.01 mW, one tile) | `make power-tile`, run 013 |
 | Partial-load power | at most 40% of full load | 14.4% (4.04 mW) | `make power-tile`, run 013 |
 | One lane per tile | reported | 72.7% (20.36 mW) | `make power-tile`, run 013 |
@@ -97,8 +97,8 @@ Other items:
   both levels' sign-off netlists and parasitics (`make flat-sta
   FLAT_STAGE=signoff`): setup +9.3 ps at SS; hold -12.0 ps at SS on the
   same scan-input path that the top's own timing reads at -1.9 ps, and
-  -6.3 ps at FF with its worst inside tile 0, which the tile alone times
-  with margin. The scan shift on run 020's routed netlist passes all 61
+  -6.3 ps at FF with its worst inside tile 0, whose own sign-off reads
+  +6.7 ps of hold at worst. The scan shift on run 020's routed netlist passes all 61
   chains (`make scan-shift-vsr`). `make check-targets` on the routed
   levels passes every target but tile utilization.
 
