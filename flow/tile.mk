@@ -35,6 +35,7 @@ TILE_FLOORPLAN_FILES = flow/tile/floorplan.mk flow/tile/floorplan.py flow/tile/p
 TILE_PLACE_FILES = flow/tile/place.mk flow/common/post_global_place_skip_io.tcl flow/common/supply_connect.tcl
 TILE_CTS_FILES = flow/tile/route.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl
 TILE_ROUTE_FILES =
+TILE_ECO_FILES = flow/common/eco_extract.tcl flow/common/flavour_eco.tcl flow/tile/eco.tcl
 TILE_FINAL_FILES =
 TILE_TOOLS = $(shell yosys -V) $(shell openroad -version)
 STAMP = $(PYTHON_EXE) flow/common/stamp.py
@@ -59,8 +60,11 @@ $(TILE_KEYS)/cts.key: $(TILE_KEYS)/place.key tile-force
 $(TILE_KEYS)/route.key: $(TILE_KEYS)/cts.key tile-force
 	@$(STAMP) $@ $(TILE_KEYS)/cts.key $(TILE_ROUTE_FILES)
 
-$(TILE_KEYS)/final.key: $(TILE_KEYS)/route.key tile-force
-	@$(STAMP) $@ $(TILE_KEYS)/route.key $(TILE_FINAL_FILES)
+$(TILE_KEYS)/eco.key: $(TILE_KEYS)/route.key tile-force
+	@$(STAMP) $@ $(TILE_KEYS)/route.key $(TILE_ECO_FILES)
+
+$(TILE_KEYS)/final.key: $(TILE_KEYS)/eco.key tile-force
+	@$(STAMP) $@ $(TILE_KEYS)/eco.key $(TILE_FINAL_FILES)
 
 # Synthesis
 $(TILE_RESULTS)/1_synth.odb: $(TILE_KEYS)/synth.key
@@ -87,12 +91,27 @@ $(TILE_RESULTS)/4_cts.odb: $(TILE_KEYS)/cts.key | $(TILE_RESULTS)/3_place.odb
 $(TILE_RESULTS)/5_1_grt.odb: $(TILE_KEYS)/route.key | $(TILE_RESULTS)/4_cts.odb
 	$(TILE_ORFS) do-5_1_grt
 
-$(TILE_RESULTS)/5_route.odb: $(TILE_KEYS)/route.key | $(TILE_RESULTS)/5_1_grt.odb
-	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TILE_RESULTS)/5_3_fillcell.odb: $(TILE_KEYS)/route.key | $(TILE_RESULTS)/5_1_grt.odb
+	$(TILE_ORFS) do-5_2_route do-5_3_fillcell
 
-# Final report, netlist, SPEF and GDS
+# Fix-up after routing, on extracted parasitics, by cell flavour alone: slew
+# and hold (common/eco_extract.tcl, common/flavour_eco.tcl, tile/eco.tcl)
+$(TILE_RESULTS)/5_route.odb: $(TILE_KEYS)/eco.key | $(TILE_RESULTS)/5_3_fillcell.odb
+	$(TILE_OPENROAD_RUN)=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+		ECO_INPUT=5_3_fillcell.odb ECO_SPEF=$(TILE_RESULTS)/5_4_eco_in.spef
+	$(TILE_OPENROAD_RUN)=$(CURDIR)/flow/tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		ECO_INPUT=5_3_fillcell.odb ECO_SPEF=$(TILE_RESULTS)/5_4_eco_in.spef
+	cp $(TILE_RESULTS)/5_4_eco.odb $@
+	$(TILE_ORFS) do-5_route.sdc
+
+# Final report, netlist, SPEF and GDS. The fix-up may use the R flavour of
+# buffers and inverters, whose abstract and layout the platform leaves out
+# when LVT comes first: both join the GDS merge here.
+TILE_KIT = $(FLOW_HOME)/platforms/asap7
+TILE_FINISH_VIEWS = SC_LEF='$(TILE_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(TILE_KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef' \
+	ADDITIONAL_GDS='$(TILE_KIT)/gds/asap7sc7p5t_28_R_220121a.gds'
 $(TILE_RESULTS)/6_final.gds: $(TILE_KEYS)/final.key | $(TILE_RESULTS)/5_route.odb
-	$(TILE_ORFS) do-finish do-gds
+	$(TILE_ORFS) $(TILE_FINISH_VIEWS) do-finish do-gds
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final
 tile-synth: $(TILE_RESULTS)/1_synth.odb

@@ -64,7 +64,7 @@ $(TOP_KEYS)/route.key: $(TOP_KEYS)/cts.key top-force
 	@$(STAMP) $@ $(TOP_KEYS)/cts.key flow/top/pre_global_route.tcl
 
 $(TOP_KEYS)/eco.key: $(TOP_KEYS)/route.key top-force
-	@$(STAMP) $@ $(TOP_KEYS)/route.key flow/top/eco_extract.tcl flow/top/eco.tcl
+	@$(STAMP) $@ $(TOP_KEYS)/route.key flow/common/eco_extract.tcl flow/common/flavour_eco.tcl flow/top/eco.tcl $(TOP_VIEWS) $(TOP_TILE_VIEWS)/vsr_tile_typical.lib
 
 $(TOP_KEYS)/final.key: $(TOP_KEYS)/eco.key top-force | $(TOP_TILE_GDS)
 	@$(STAMP) $@ $(TOP_KEYS)/eco.key $(TOP_TILE_GDS) flow/top/pre_final_report.tcl
@@ -99,17 +99,24 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_KEYS)/route.key | $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_KEYS)/route.key | $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell
 
-# Fix-up after routing, on extracted parasitics: slew and hold repair, and the
-# changed nets routed again (eco_extract.tcl, eco.tcl)
+# Fix-up after routing, on extracted parasitics, by cell flavour alone: clock
+# slew, port skew, slew and hold (common/eco_extract.tcl, common/flavour_eco.tcl)
 $(TOP_RESULTS)/5_route.odb: $(TOP_KEYS)/eco.key | $(TOP_RESULTS)/5_3_fillcell.odb
-	$(TOP_OPENROAD_RUN)=$(CURDIR)/flow/top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(TOP_OPENROAD_RUN)=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(TOP_OPENROAD_RUN)=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+		ECO_INPUT=5_3_fillcell.odb ECO_SPEF=$(TOP_RESULTS)/5_4_eco_in.spef
+	$(TOP_OPENROAD_RUN)=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		ECO_INPUT=5_3_fillcell.odb ECO_SPEF=$(TOP_RESULTS)/5_4_eco_in.spef
 	cp $(TOP_RESULTS)/5_4_eco.odb $@
 	$(TOP_ORFS) do-5_route.sdc
 
-# Final report, netlist, SPEF and GDS with the tiles' layout
+# Final report, netlist, SPEF and GDS with the tiles' layout. The fix-up may
+# use the R flavour of buffers and inverters, whose abstract and layout the
+# platform leaves out when LVT comes first: both join the GDS merge here.
+TOP_KIT = $(FLOW_HOME)/platforms/asap7
+TOP_FINISH_VIEWS = SC_LEF='$(TOP_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(TOP_KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef' \
+	ADDITIONAL_GDS='$(abspath $(TOP_TILE_GDS)) $(TOP_KIT)/gds/asap7sc7p5t_28_R_220121a.gds'
 $(TOP_RESULTS)/6_final.gds: $(TOP_KEYS)/final.key | $(TOP_RESULTS)/5_route.odb $(TOP_TILE_GDS)
-	$(TOP_ORFS) do-finish do-gds
+	$(TOP_ORFS) $(TOP_FINISH_VIEWS) do-finish do-gds
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-droute top-route top-final
 top-synth: $(TOP_RESULTS)/1_synth.odb

@@ -24,9 +24,14 @@ export GDS_ALLOW_EMPTY = fakeregfile.*
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+# R cells are timed at both corners but never
+# used by synthesis or repair (DONT_USE_CELLS): the fix-up after routing
+# (flavour_eco.tcl) may slow a gate or a launching flip-flop to its R flavour.
+TOP_RVT = $(foreach group,AO_RVT_%_nldm_211120 INVBUF_RVT_%_nldm_220122 OA_RVT_%_nldm_211120 SIMPLE_RVT_%_nldm_211120,$(LIB_DIR)/asap7sc7p5t_$(group).lib.gz) \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_RVT_%_nldm_220123.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(subst %,SS,$(TOP_RVT)) \
 	$(SRAM_LIB) $(TOP_TILE_VIEWS)/vsr_tile_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz \
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(subst %,FF,$(TOP_RVT)) \
 	$(SRAM_LIB) $(TOP_TILE_VIEWS)/vsr_tile_fast.lib
 
 # Synthesis, with the tiles and SRAMs as black boxes

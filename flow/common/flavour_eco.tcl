@@ -1,0 +1,636 @@
+# Fix-up of a routed level by cell flavour alone, on extracted parasitics
+#
+# ASAP7 draws each cell in three threshold flavours, R, L and SL, on one
+# footprint with the same pins and the same metal; only the threshold implant
+# differs. A swap between flavours moves no cell and no wire, so this stage
+# needs no placement and no detailed routing. A fix-up that inserts buffers
+# (the earlier form of this stage) cost a detailed route whose first pass
+# covered the whole die, about an hour a pass on the top (run 020).
+#
+# It reads ECO_INPUT and the parasitics that eco_extract.tcl wrote (ECO_SPEF),
+# at SS, TT and FF, and takes the steps that ECO_STEPS names, in this order,
+# each checked in the flow's timing:
+#  1. clock slew: the driver of each clock pin over ECO_CLOCK_SLEW ps at TT
+#     goes one flavour faster (R to L, L to SL);
+#  2. port skew: a port register whose clock arrives more than ECO_PORT_SKEW
+#     ps after the port registers' mean at SS has the buffers of its clock
+#     path made faster, from the leaf up;
+#  3. slew: the driver of each pin over the slew limit less ECO_SLEW_MARGIN
+#     percent at SS goes one flavour faster;
+#  4. hold: on each path under ECO_HOLD_MARGIN ps of hold slack at any corner
+#     (ECO_PORT_HOLD_MARGIN from a port), the cell of the data path with the
+#     most setup slack (at least ECO_SETUP_GUARD ps) goes one flavour slower,
+#     in rounds; then, with ECO_SLOW_FLOPS, the launching flip-flop of each
+#     path still under ECO_FLOP_HOLD_MARGIN ps (setup slack at least
+#     ECO_FLOP_SETUP_GUARD ps). A round that takes setup below
+#     ECO_SETUP_FLOOR ps is undone.
+# Slower flavours are used only where the flow's Liberty files hold them at
+# every corner (the level's SLOW_LIB_FILES and FAST_LIB_FILES, and here TT).
+# Each swap is listed in reports/5_4_eco_swaps.txt; the result is
+# results/5_4_eco.odb.
+
+# Three corners: clock slew is judged at TT. ECO_TYPICAL_LIBS adds the
+# macros' typical views.
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+set ::env(CORNERS) "slow typical fast"
+set rvt_tt {}
+foreach lib $::env(SLOW_LIB_FILES) {
+  if {[regexp {asap7sc7p5t_[A-Z]+_RVT_SS_} [file tail $lib]]} {
+    lappend rvt_tt [file join [file dirname $lib] [string map {_SS_ _TT_} [file tail $lib]]]
+  }
+}
+set ::env(TYPICAL_LIB_FILES) [concat $::env(TC_NLDM_LIB_FILES) $rvt_tt \
+  [expr {[info exists ::env(ECO_TYPICAL_LIBS)] ? $::env(ECO_TYPICAL_LIBS) : ""}]]
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_INPUT) 5_1_grt.sdc
+set db [ord::get_db]
+set block [ord::get_db_block]
+# The R flavour's layout, for the slower buffers and inverters
+if {[$db findMaster BUFx2_ASAP7_75t_R] eq "NULL"} {
+  read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+}
+
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set ::clock_tree_built 1
+source $::env(SDC_SOURCE)
+set_propagated_clock [all_clocks]
+
+proc eco_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set clock_slew_target [eco_setting ECO_CLOCK_SLEW 55]
+set port_skew_target [eco_setting ECO_PORT_SKEW 42]
+set slew_margin [eco_setting ECO_SLEW_MARGIN 5]
+set hold_margin [eco_setting ECO_HOLD_MARGIN 3]
+set setup_guard [eco_setting ECO_SETUP_GUARD 25]
+set slew_limit 320.0
+set steps [eco_setting ECO_STEPS "clock_slew port_skew slew hold"]
+set rounds [eco_setting ECO_HOLD_ROUNDS 12]
+set ::slow_flops 0
+set ::flop_phase [eco_setting ECO_SLOW_FLOPS 0]
+set flop_hold_margin [eco_setting ECO_FLOP_HOLD_MARGIN 1]
+set flop_setup_guard [eco_setting ECO_FLOP_SETUP_GUARD 40]
+set ::setup_floor [eco_setting ECO_SETUP_FLOOR 0]
+
+set swaps_file [open $::env(REPORTS_DIR)/5_4_eco_swaps.txt w]
+puts $swaps_file "# step instance from to"
+set ::swap_count [dict create]
+
+# Flavour of a master name, and its twin in another flavour with a layout and
+# a Liberty cell at every corner, or NULL
+proc flavour {name} {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> f]} {
+    return $f
+  }
+  return ""
+}
+proc twin {master to} {
+  set name [$master getName]
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $name -> base from]} {
+    return NULL
+  }
+  set other ${base}_ASAP7_75t_$to
+  set twin [$::db findMaster $other]
+  if {$twin eq "NULL"} {
+    return NULL
+  }
+  if {[llength [get_lib_cells -quiet */$other]] < [llength $::env(CORNERS)]} {
+    return NULL
+  }
+  if {[$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+    return NULL
+  }
+  return $twin
+}
+proc faster {f} {
+  return [dict get {R L L SL SL {}} $f]
+}
+proc slower {f} {
+  return [dict get {SL L L R R {}} $f]
+}
+proc swap {step inst to} {
+  set master [$inst getMaster]
+  set twin [twin $master $to]
+  if {$twin eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $twin
+  puts $::swaps_file "$step [$inst getName] [$master getName] [$twin getName]"
+  dict incr ::swap_count $step
+  return 1
+}
+proc swap_faster {step inst} {
+  set to [faster [flavour [[$inst getMaster] getName]]]
+  if {$to eq ""} {
+    return 0
+  }
+  return [swap $step $inst $to]
+}
+proc swap_slower {step inst} {
+  set to [slower [flavour [[$inst getMaster] getName]]]
+  if {$to eq ""} {
+    return 0
+  }
+  return [swap $step $inst $to]
+}
+
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+# The database's pin for a timing pin name: the database keeps the escapes of
+# bracketed instance names, which the timing reports leave out
+proc find_iterm {pin_name} {
+  set slash [string last / $pin_name]
+  if {$slash < 0} {
+    return NULL
+  }
+  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  return [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+}
+proc driver_inst {pin_name} {
+  set iterm [find_iterm $pin_name]
+  if {$iterm eq "NULL"} {
+    return NULL
+  }
+  if {[$iterm isOutputSignal]} {
+    return [$iterm getInst]
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  return [$driver getInst]
+}
+# The worst slew, over the corners, at a cell's output and its loads
+proc net_slew {iterm} {
+  set worst [get_property [sta_pin $iterm] slew_max]
+  if {[$iterm getNet] ne "NULL"} {
+    foreach other [[$iterm getNet] getITerms] {
+      set worst [expr {max($worst, [get_property [sta_pin $other] slew_max])}]
+    }
+  }
+  return $worst
+}
+
+# Drivers of nets whose slew, over the corners, passes a limit at a standard
+# cell's pin. Hardened tiles and SRAMs are left out: their views carry no
+# slew limit on their pins.
+proc slew_over {limit} {
+  set drivers [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} continue
+      if {[get_property [sta_pin $iterm] slew_max] > $limit} {
+        dict set drivers [$inst getName] $inst
+        break
+      }
+    }
+  }
+  return $drivers
+}
+
+# Pins over a slew limit at one corner, from the checker's report
+proc slew_violators {corner} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes $corner
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc eco_report {when} {
+  puts "eco: $when"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  puts "eco: $when: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints failing"
+}
+proc setup_wns {} {
+  return [sta::format_time [sta::worst_slack_cmd max] 3]
+}
+eco_report "before the fix-up"
+set setup_before [setup_wns]
+
+# 1. Clock slew at TT
+if {"clock_slew" in $steps} {
+  set_max_transition -clock_path $clock_slew_target [all_clocks]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set drivers [dict create]
+    foreach pin [slew_violators typical] {
+      set inst [driver_inst $pin]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+      dict set drivers [$inst getName] $inst
+    }
+    set swapped 0
+    dict for {name inst} $drivers {
+      incr swapped [swap_faster clock_slew $inst]
+    }
+    puts "eco: clock slew pass $pass: [dict size $drivers] drivers over ${clock_slew_target} ps at TT, $swapped swapped"
+    if {$swapped == 0} break
+  }
+  set remaining [slew_violators typical]
+  puts "eco: clock slew: [llength $remaining] pins over ${clock_slew_target} ps at TT: [lrange $remaining 0 9]"
+  set_max_transition -clock_path 1000 [all_clocks]
+}
+
+# 2. Port skew at SS: registers on the core clock's port paths, found through
+# the netlist, forward from the input ports and backward from the output
+# ports, through combinational cells, to the first flip-flops. The clock
+# ports and the scan enable (held at 0 in the functional mode) are left out.
+proc is_flop {inst} {
+  return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+}
+proc port_registers {} {
+  set found [dict create]
+  set seen [dict create]
+  set queue {}
+  foreach bterm [$::block getBTerms] {
+    set name [$bterm getName]
+    if {$name in {clk reg_clk scan_en} || [$bterm getNet] eq "NULL"} continue
+    if {[$bterm getIoType] ne "INPUT"} continue
+    lappend queue [$bterm getNet]
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [$iterm isClocked]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match "ICG*" [$master getName]]} continue
+      if {[dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      if {[is_flop $inst]} {
+        dict set found [$inst getName] $inst
+      } else {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set seen [dict create]
+  set queue {}
+  foreach bterm [$::block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+    lappend queue [$bterm getNet]
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [dict exists $seen [$inst getName]]} continue
+    dict set seen [$inst getName] 1
+    if {[is_flop $inst]} {
+      dict set found [$inst getName] $inst
+    } else {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] ni {POWER GROUND}} {
+          lappend queue [$input getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+proc clock_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isClocked]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc clock_arrivals {registers} {
+  set arrivals [dict create]
+  dict for {name inst} $registers {
+    set iterm [clock_pin $inst]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    # The core clock's registers only
+    set clocks [lmap clock [get_property [sta_pin $iterm] clocks] { get_name $clock }]
+    if {$clocks ne "clk"} continue
+    dict set arrivals $name [get_property [sta_pin $iterm] arrival_max_rise]
+  }
+  return $arrivals
+}
+# The clock path's cells from the register up to the clock port
+proc clock_path {inst} {
+  set path {}
+  set iterm [clock_pin $inst]
+  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    if {[[$cell getMaster] isBlock]} break
+    lappend path $cell
+    # A buffer's or inverter's input, or a clock gate's clock
+    set iterm NULL
+    foreach input [$cell getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getMTerm] getName] in {A CLK}} {
+        set iterm $input
+        break
+      }
+    }
+  }
+  return $path
+}
+# The registers and clock pins that a clock cell drives, through buffers,
+# inverters and clock gates
+proc clock_sinks {cell} {
+  set sinks {}
+  set queue [list $cell]
+  while {[llength $queue]} {
+    set cell [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach output [$cell getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [is_flop $inst]} {
+          lappend sinks [$inst getName]
+        } elseif {[[$iterm getMTerm] getName] in {A CLK}} {
+          lappend queue $inst
+        }
+      }
+    }
+  }
+  return $sinks
+}
+# Arrivals at SS are read with the late derate taken out, as latencies. Only
+# late registers are moved: sign-off flagged none early (run 020). A cell of a
+# register's clock path is made faster only if no port register below it
+# would then arrive more than ECO_PORT_SKEW_EARLY ps before the mean, after a
+# shift of ECO_PORT_SKEW_STEP ps, and it drives at most ECO_PORT_SKEW_SINKS
+# clock pins.
+set port_skew_step [eco_setting ECO_PORT_SKEW_STEP 12]
+set port_skew_sinks [eco_setting ECO_PORT_SKEW_SINKS 400]
+set port_skew_early [eco_setting ECO_PORT_SKEW_EARLY 60]
+set late_derate [eco_setting ECO_LATE_DERATE 1.05]
+if {"port_skew" in $steps} {
+  set registers [port_registers]
+  set ::port_skew_done [dict create]
+  for {set pass 1} {$pass <= 8} {incr pass} {
+    set arrivals [dict create]
+    dict for {name arrival} [clock_arrivals $registers] {
+      dict set arrivals $name [expr {$arrival / $late_derate}]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set outliers {}
+    dict for {name arrival} $arrivals {
+      if {$arrival - $mean > $port_skew_target} {
+        lappend outliers $name [expr {$arrival - $mean}]
+      }
+    }
+    puts "eco: port skew pass $pass: [dict size $arrivals] port registers, mean [format %.1f $mean] ps,\
+      [expr {[llength $outliers] / 2}] beyond ${port_skew_target} ps"
+    if {[llength $outliers] == 0} break
+    set swapped 0
+    foreach {name deviation} $outliers {
+      # One cell a pass for each register, the nearest to the leaf that may change
+      foreach cell [clock_path [dict get $registers $name]] {
+        if {[dict exists $::port_skew_done [$cell getName]]} continue
+        set to [faster [flavour [[$cell getMaster] getName]]]
+        if {$to eq "" || [twin [$cell getMaster] $to] eq "NULL"} continue
+        set sinks [clock_sinks $cell]
+        if {[llength $sinks] > $port_skew_sinks} break
+        set allowed 1
+        foreach sink $sinks {
+          if {![dict exists $arrivals $sink]} continue
+          set other [expr {[dict get $arrivals $sink] - $mean}]
+          if {$other - $port_skew_step < -$port_skew_early} {
+            set allowed 0
+            break
+          }
+        }
+        if {!$allowed} continue
+        dict set ::port_skew_done [$cell getName] 1
+        swap port_skew $cell $to
+        incr swapped
+        puts "eco: port skew: [$cell getName] ([llength $sinks] clock pins) to $to for $name\
+          ([format %+.1f $deviation] ps)"
+        break
+      }
+    }
+    if {$swapped == 0} break
+  }
+  set outliers {}
+  dict for {name arrival} [clock_arrivals $registers] {
+    set arrival [expr {$arrival / $late_derate}]
+    if {$arrival - $mean > $port_skew_target} {
+      lappend outliers "$name [format %+.1f [expr {$arrival - $mean}]]"
+    }
+  }
+  puts "eco: port skew: [llength $outliers] port registers beyond ${port_skew_target} ps: [lrange $outliers 0 9]"
+}
+
+# 3. Slew at SS
+set slew_target [expr {$slew_limit * (100.0 - $slew_margin) / 100.0}]
+if {"slew" in $steps} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set drivers [slew_over $slew_target]
+    set swapped 0
+    dict for {name inst} $drivers {
+      incr swapped [swap_faster slew $inst]
+    }
+    puts "eco: slew pass $pass: [dict size $drivers] drivers over [format %.0f $slew_target] ps, $swapped swapped"
+    if {$swapped == 0} break
+  }
+}
+eco_report "after the steps before hold"
+
+# 4. Hold, in rounds: one cell a failing path a round. Paths from a port
+# keep ECO_PORT_HOLD_MARGIN ps: flat timing across the hierarchy counts port
+# budgets from a mean arrival that includes the tiles' registers.
+proc is_port_pin {pin} {
+  return [$pin is_top_level_port]
+}
+set port_hold_margin [eco_setting ECO_PORT_HOLD_MARGIN 15]
+# A slower flavour at SS can double a weak cell's output slew
+set ::hold_slew_guard [eco_setting ECO_HOLD_SLEW_GUARD 140]
+# Cells that a slew check gave back their flavour are not slowed again
+set ::frozen [dict create]
+set ::slowed [dict create]
+# One call: rounds at the given margins; flops 1 lets launching flip-flops be
+# slowed too. A round that takes setup below ECO_SETUP_FLOOR ps is undone,
+# and the call ends there.
+proc hold_rounds {hold_margin port_hold_margin flops setup_guard} {
+  global rounds block
+  set search_margin [expr {max($hold_margin, $port_hold_margin)}]
+  set ::slow_flops $flops
+  for {set round 1} {$round <= $rounds} {incr round} {
+    # The paths' cells first, as names: a slack query may renew the paths
+    set candidates {}
+    foreach end [find_timing_paths -path_delay min -slack_max $search_margin -group_path_count 100000 -endpoint_path_count 1] {
+      set path [$end path]
+      set pins [$path pins]
+      # From the start of the path to its end
+      if {[get_full_name [lindex $pins 0]] eq [get_full_name [$end pin]]} {
+        set pins [lreverse $pins]
+      }
+      set slack [$end slack]
+      set margin [expr {[is_port_pin [lindex $pins 0]] ? $port_hold_margin : $hold_margin}]
+      if {[sta::format_time $slack 3] >= $margin} continue
+      # The data part only: the path's pins begin with the launch clock's
+      # tree, whose cells sit in the capture clock of other paths. The data
+      # part starts at the launching register's or macro's output, or at the
+      # input port.
+      set cells {}
+      set data 0
+      foreach pin $pins {
+        if {!$data} {
+          if {[is_port_pin $pin] && ![sta::is_clock_src $pin] && [sta::pin_direction $pin] eq "input"} {
+            set data 1
+          } elseif {[sta::pin_direction $pin] eq "output" && ![is_port_pin $pin]} {
+            # The launching flip-flop (which may be slowed too, ECO_SLOW_FLOPS),
+            # or a tile's or an SRAM's output
+            set launch [sta::sta_to_db_inst [$pin instance]]
+            if {[is_flop $launch]} {
+              set data 1
+              if {$::slow_flops} {
+                lappend cells [get_full_name $pin]
+              }
+            } elseif {[[$launch getMaster] isBlock]} {
+              set data 1
+            }
+          }
+          continue
+        }
+        if {[sta::pin_direction $pin] ne "output" || [is_port_pin $pin]} continue
+        lappend cells [get_full_name $pin]
+      }
+      lappend candidates $cells
+      if {$round == 1 && [llength $candidates] == 1} {
+        puts "eco: hold: first path from [get_full_name [lindex $pins 0]] to [get_full_name [$end pin]],\
+          data cells [lrange $cells 0 5]"
+      }
+    }
+    if {[llength $candidates] == 0} break
+    set chosen [dict create]
+    set stuck 0
+    foreach cells $candidates {
+      set best NULL
+      set best_slack $setup_guard
+      foreach pin_name $cells {
+        set iterm [find_iterm $pin_name]
+        if {$iterm eq "NULL"} continue
+        set inst [$iterm getInst]
+        if {(!$::slow_flops && [is_flop $inst]) || [dict exists $::frozen [$inst getName]]} continue
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set to [slower [flavour [$master getName]]]
+        if {$to eq "" || [twin $master $to] eq "NULL"} continue
+        set slack [get_property [sta_pin $iterm] slack_max]
+        if {$slack > $best_slack && [net_slew $iterm] < $::hold_slew_guard} {
+          set best $inst
+          set best_slack $slack
+        }
+      }
+      if {$best eq "NULL"} {
+        incr stuck
+        continue
+      }
+      dict set chosen [$best getName] $best
+    }
+    set swapped 0
+    set undo {}
+    dict for {name inst} $chosen {
+      set master [$inst getMaster]
+      if {[swap_slower hold $inst]} {
+        incr swapped
+        dict incr ::slowed $name
+        lappend undo $inst $master
+      }
+    }
+    puts "eco: hold round $round: [llength $candidates] endpoints under their margin, $swapped cells slowed,\
+      $stuck with no cell to slow"
+    if {$swapped == 0} break
+    set wns [setup_wns]
+    if {$wns < $::setup_floor} {
+      foreach {inst master} $undo {
+        $inst swapMaster $master
+        puts $::swaps_file "hold_undo [$inst getName] $master"
+        dict incr ::slowed [$inst getName] -1
+      }
+      puts "eco: hold round $round undone: setup would be $wns ps"
+      break
+    }
+  }
+}
+# A cell slowed for hold whose net then breaks the slew limit (less the
+# margin) at SS gets one flavour back and is frozen; hold is repaired again.
+if {"hold" in $steps} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    hold_rounds $hold_margin $port_hold_margin 0 $setup_guard
+    if {$::flop_phase} {
+      # Last, the launching flip-flops of the endpoints still failing
+      hold_rounds $flop_hold_margin $flop_hold_margin 1 $flop_setup_guard
+    }
+    set reverted 0
+    dict for {name inst} [slew_over $slew_target] {
+      if {![dict exists $::slowed [$inst getName]]} continue
+      if {[dict exists $::frozen [$inst getName]]} continue
+      dict set ::frozen [$inst getName] 1
+      while {[dict get $::slowed [$inst getName]] > 0} {
+        swap_faster hold_slew $inst
+        dict incr ::slowed [$inst getName] -1
+      }
+      incr reverted
+    }
+    puts "eco: hold and slew pass $pass: $reverted slowed cells given back their flavour for slew"
+    if {$reverted == 0} break
+  }
+}
+eco_report "after the fix-up"
+report_check_types -max_slew -violators -scenes slow -max_count 40
+set remaining [slew_violators slow]
+puts "eco: [llength $remaining] pins over their slew limit at SS"
+puts "eco: [dict size [slew_over $slew_limit]] nets over $slew_limit ps at a standard cell's pin"
+set_max_transition -clock_path 60 [all_clocks]
+set remaining [slew_violators typical]
+puts "eco: [llength $remaining] pins over their limit at TT, clock pins over 60 ps"
+report_check_types -max_slew -violators -scenes typical -max_count 20
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+dict for {step count} $::swap_count {
+  puts "eco: $step: $count cells swapped"
+}
+close $swaps_file
+
+set setup_after [setup_wns]
+if {$setup_after < 0 && $setup_after < $setup_before} {
+  puts "eco: setup went from $setup_before to $setup_after ps"
+}
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
