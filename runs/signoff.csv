@@ -29,9 +29,9 @@ vsr_tile,core_area_um2,8314.1
 vsr_tile,die_area_um2,8713.47
 vsr_tile,excepted_endpoints,0
 vsr_tile,exceptions,2
-vsr_tile,hold_slack_ns,0.006711
+vsr_tile,hold_slack_ns,0.008141
 vsr_tile,period_ns,1.111
-vsr_tile,power_mw,27.9471
+vsr_tile,power_mw,27.9376
 vsr_tile,setup_slack_ns,0.070441
 vsr_tile,synth_cells,35727
 vsr_tile,timed_endpoints,21448

@@ -8,3 +8,44 @@ set ::env(ECO_STEPS) "clock_slew port_skew slew hold"
 set ::env(ECO_SLOW_FLOPS) 1
 set ::env(ECO_SETUP_GUARD) 15
 source [file join [file dirname [info script]] ../common/flavour_eco.tcl]
+
+# The tile's abstract has obstructions over its whole outline on every
+# implant layer that its cells use; since the tile's own fix-up (run 021) that
+# includes the R flavour's RVTN and RVTP. The routed top holds the abstract
+# that it was placed with: obstructions on layers that it lacks are added from
+# the views' LEF, so that the top's database and the tile's LEF agree. No
+# routing layer is concerned.
+proc add_missing_obstructions {master lef} {
+  set text [read [set handle [open $lef]]]
+  close $handle
+  if {![regexp {\n\s*OBS\s*\n(.*?)\n\s*END\s*\nEND} $text -> obs]} {
+    error "eco: no OBS section in $lef"
+  }
+  set present {}
+  foreach box [$master getObstructions] {
+    lappend present [[$box getTechLayer] getName]
+  }
+  set tech [[ord::get_db] getTech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set layer ""
+  set added 0
+  foreach line [split $obs "\n"] {
+    if {[regexp {LAYER\s+(\S+)\s*;} $line -> layer]} continue
+    if {[regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+      if {$layer in $present} continue
+      set tech_layer [$tech findLayer $layer]
+      if {$tech_layer eq "NULL"} {
+        error "eco: layer $layer of $lef is not in the technology"
+      }
+      odb::dbBox_create $master $tech_layer [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+      incr added
+      puts "eco: vsr_tile obstruction added on $layer"
+    }
+  }
+  return $added
+}
+set tile_master [[ord::get_db] findMaster vsr_tile]
+if {[add_missing_obstructions $tile_master $::env(TOP_TILE_VIEWS)/vsr_tile.lef] > 0} {
+  write_db $::env(RESULTS_DIR)/5_4_eco.odb
+}

@@ -17,20 +17,23 @@ which passes `signoff` whole.
 ## Targets and results
 
 The figures below come from the runs named, whose records are in `runs/`:
-the tile from run 018 (commit `5e4afb2`, the tile's inputs as in run 013,
-which gave the same figures), the top from run 020 (commit `35f9d82`,
-routed to GDS, and its whole `signoff` run) and earlier runs where named.
-The tile is routed and signed off. The top is routed to GDS; its whole
-sign-off run leaves hold, slew and two clock items open (see Status).
+the tile from run 021 (run 018's routed tile, commit `5e4afb2`, with the
+fix-up after routing of commit `a9deaa6`), the top from run 021 (run 020's
+routed top, commit `35f9d82`, with the fix-up of commit `a9deaa6` and the
+obstruction fix of the commit that records run 021, and its whole `signoff`
+run, which was stopped before its end) and earlier runs where named. The
+tile is routed and signed off. The top is routed to GDS; its sign-off run
+leaves slew, clocks and mutants open and did not reach drc and levels (see
+Status).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 32 elements a cycle | 32.0 | bench (`make test-bench`) |
 | Lone scan (carry loop) | one chunk every 4 cycles | 4.00 cycles a chunk | bench |
 | Bank read to result bus | at most 40 cycles | 27 | bench |
-| Tile sign-off | `signoff` PASS | SIGNOFF PASS, setup +70.4 ps, hold +6.7 ps | runs 013, 018 |
-| Top setup | met | +18.5 ps, SS, TT and FF in both modes (`signoff`) | run 020 |
-| Top hold | met | -5.9 ps at FF on 63 endpoints, -1.9 ps at SS and -1.3 ps at TT on one each (miss, `signoff`); run 019: -30.0 ps | run 020 |
+| Tile sign-off | `signoff` PASS | SIGNOFF PASS, setup +70.4 ps, hold +8.1 ps (run 018: +6.7 ps) | runs 018, 021 |
+| Top setup | met | +18.5 ps, SS, TT and FF in both modes (`signoff` slack) | runs 020, 021 |
+| Top hold | met | met at SS, TT and FF in both modes (`signoff` slack; +0.7 ps in the fix-up's own timing); run 020: -5.9 ps | run 021 |
 | Top routing | routed to M7, sign-off | routed in detail on M2 to M7, 0 violations in the router; `signoff` routing, drc (360 of 1,800 windows) and lvs pass | run 020 |
 | Tile utilization | 58% | 58.0% placed, 64.2% routed (miss) | run 013 |
 | Channels between tiles and rows | at most 12 um | 10.368 and 10.8 um | `make check-targets`, run 020 |
@@ -51,36 +54,42 @@ sign-off run leaves hold, slew and two clock items open (see Status).
 The RTL is frozen (see the specification, which lists the two changes made
 since, each with the report that called for it). The tile runs from RTL to
 GDS with `make tile-views`, and `signoff run signoff/vsr_tile.toml` passes
-whole (runs 013 and 018, recorded in `runs/signoff.csv`). The top runs from
-RTL to GDS with `make top-final`. Run 020 (commit `35f9d82`, record in
-`runs/020-top-grid-eco.rst`) is the latest top: a denser supply grid over
-the tiles, a reworked completion of the clock tree, detailed route with no
-violation, and a GDS made from the routed database without the fix-up
-stage that `make top-route` runs (that stage's detailed route took an hour
-a pass and was stopped). Its whole `signoff run signoff/vsr.toml` (both
-modes, recorded in `runs/signoff.csv`) passes 23 checks, among them drc,
-lvs, routing, ir, levels, crossings, equiv, rtl and gatesim, and leaves
-four open, each in `signoff/pending` with its figure:
+whole (runs 013, 018 and 021, recorded in `runs/signoff.csv`). The top runs
+from RTL to GDS with `make top-final`. Run 021 (record in
+`runs/021-flavour-eco.rst`) is the latest at both levels: run 020's routed
+top and run 018's routed tile, each through a new fix-up after routing that
+only swaps cells between ASAP7's R, L and SL flavours, which share their
+layout, so that no routing changes (`flow/common/flavour_eco.tcl`). On the
+top it took hold from -5.9 ps to a pass at every corner, the port registers'
+late side inside the window, and the slew misses from 68 pins to 22; on the
+tile it took hold from +6.7 to +8.1 ps. The top's whole `signoff run
+signoff/vsr.toml` (both modes) ran for 40 minutes and was stopped by the
+machine's shutdown before drc, levels and its record: 22 checks had passed
+(lock, design, bench, size, placement, structure, equiv, coverage,
+parasitics, corners, crossings, grid, macros, gatesim, power, ir, routing,
+lvs, exceptions, constrained, sdc and rtl); slack passed all its 36 timing
+items and failed only on its pending row for hold, which run 021 no longer
+needs and which is removed; three items stay open, each in `signoff/pending` with
+its figure:
 
-- Hold: -5.9 ps at FF on 63 endpoints, -1.9 ps at SS and -1.3 ps at TT on
-  one each (run 019: -30.0 ps). Setup passes everywhere (+18.5 ps).
-- Slew: 68 pins over 320 ps at SS (worst 471.6 ps), 7 at TT, 5 at FF,
-  buffers and gates on long top wires that the global-route repair passed
-  on estimated wires.
-- Clocks: 17 of 11,269 clock pins over 60 ps of slew at TT (worst
-  92.4 ps; run 019: 159 pins, 168.4 ps), and 4 port registers beyond the
-  55.5 ps window at SS (worst `registers.lane_enable[30]`, 78.6 ps), whose
-  leaf sits behind two repair buffers on a long branch of the register
-  tree.
+- Slew: 22 pins over 320 ps at SS (worst 404.1 ps; run 020: 68 pins,
+  471.6 ps), 6 at TT, 4 at FF. Their drivers are SL already, or the pins
+  are fed by a tile's output or a long wire: a larger cell or a new buffer,
+  and so new routing, would mend them.
+- Clocks: port skew 58.2 ps against 55.5 ps on two early port registers
+  (the fix-up moved only late ones), and clock slew over 60 ps at 17 of
+  11,269 clock pins at TT (worst 92.4 ps), unchanged from run 020: the
+  fix-up's clock-slew step found none of them in the checker's report at
+  TT, and swapped no clock driver for slew.
 - Mutants: 24 of 30 over all modules (bar 26). The six survivors cannot be
   reached from the ports, and `signoff` did not try them for equivalence
-  ("the design is too large", again on run 020), so the row in
+  ("the design is too large", again on run 021), so the row in
   `signoff/pending` starts with `tool:`. Its reason gives the structural
   cause of each.
 
-The next run moves the hold and slew repairs ahead of detailed routing (or
-swaps threshold flavours on the routed top, which needs no routing), and
-keeps repair buffers off the register tree's port branches.
+The next run reads each clock pin's slew at TT directly in the fix-up,
+moves early port registers as well, and mends the 22 slew pins with
+buffers ahead of detailed routing.
 
 Other items:
 
