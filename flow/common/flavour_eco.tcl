@@ -13,8 +13,9 @@
 #  1. clock slew: the driver of each clock pin over ECO_CLOCK_SLEW ps at TT
 #     goes one flavour faster (R to L, L to SL);
 #  2. port skew: a port register whose clock arrives more than ECO_PORT_SKEW
-#     ps after the port registers' mean at SS has the buffers of its clock
-#     path made faster, from the leaf up;
+#     ps after the port registers' mean at SS has the cells of its clock path
+#     made faster, from the leaf up, and one more than ECO_PORT_SKEW before
+#     it slower;
 #  3. slew: the driver of each pin over the slew limit less ECO_SLEW_MARGIN
 #     percent at SS goes one flavour faster;
 #  4. hold: on each path under ECO_HOLD_MARGIN ps of hold slack at any corner
@@ -237,12 +238,42 @@ proc setup_wns {} {
 eco_report "before the fix-up"
 set setup_before [setup_wns]
 
-# 1. Clock slew at TT
+# 1. Clock slew at TT, read pin by pin: a max transition set on the clock
+# path and the checker's report at one scene listed none of the clock pins
+# over it (run 021; a probe on the tile found 16 pins over 20 ps that the
+# report left out), so each register's and clock gate's clock pin is read
+# with report_slews at TT.
+proc clock_slews {corner} {
+  set pins [get_pins -quiet [all_registers -clock_pins]]
+  foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+    lappend pins {*}[get_pins -quiet -of_objects $gate -filter "direction == input && name == CLK"]
+  }
+  set slews [dict create]
+  foreach pin $pins {
+    sta::redirect_string_begin
+    report_slews -scenes $corner $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+      error "eco: no slew read at [get_full_name $pin]: $text"
+    }
+    dict set slews [get_full_name $pin] [expr {max($rise, $fall)}]
+  }
+  return $slews
+}
+proc clock_slew_over {corner target} {
+  set over [dict create]
+  dict for {pin slew} [clock_slews $corner] {
+    if {$slew > $target} {
+      dict set over $pin $slew
+    }
+  }
+  return $over
+}
 if {"clock_slew" in $steps} {
-  set_max_transition -clock_path $clock_slew_target [all_clocks]
   for {set pass 1} {$pass <= 3} {incr pass} {
+    set over [clock_slew_over typical $clock_slew_target]
     set drivers [dict create]
-    foreach pin [slew_violators typical] {
+    dict for {pin slew} $over {
       set inst [driver_inst $pin]
       if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
       dict set drivers [$inst getName] $inst
@@ -251,12 +282,13 @@ if {"clock_slew" in $steps} {
     dict for {name inst} $drivers {
       incr swapped [swap_faster clock_slew $inst]
     }
-    puts "eco: clock slew pass $pass: [dict size $drivers] drivers over ${clock_slew_target} ps at TT, $swapped swapped"
+    puts "eco: clock slew pass $pass: [dict size $over] clock pins over ${clock_slew_target} ps at TT,\
+      [dict size $drivers] drivers, $swapped swapped"
     if {$swapped == 0} break
   }
-  set remaining [slew_violators typical]
-  puts "eco: clock slew: [llength $remaining] pins over ${clock_slew_target} ps at TT: [lrange $remaining 0 9]"
-  set_max_transition -clock_path 1000 [all_clocks]
+  set over [clock_slew_over typical $clock_slew_target]
+  set worst [lrange [lsort -stride 2 -index 1 -real -decreasing $over] 0 9]
+  puts "eco: clock slew: [dict size $over] clock pins over ${clock_slew_target} ps at TT: $worst"
 }
 
 # 2. Port skew at SS: registers on the core clock's port paths, found through
@@ -389,54 +421,80 @@ proc clock_sinks {cell} {
   }
   return $sinks
 }
-# Arrivals at SS are read with the late derate taken out, as latencies. Only
-# late registers are moved: sign-off flagged none early (run 020). A cell of a
-# register's clock path is made faster only if no port register below it
-# would then arrive more than ECO_PORT_SKEW_EARLY ps before the mean, after a
-# shift of ECO_PORT_SKEW_STEP ps, and it drives at most ECO_PORT_SKEW_SINKS
-# clock pins.
+# Arrivals at SS are read with the late derate taken out, as latencies. A
+# register beyond ECO_PORT_SKEW ps of the mean on either side has one cell of
+# its clock path moved a flavour a pass, from the leaf up: faster for a late
+# register, slower for an early one (run 021 left two early registers beyond
+# sign-off's window). A cell is moved only if no port register below it would
+# then stand more than ECO_PORT_SKEW_GUARD ps from the mean on the other side,
+# after a shift of ECO_PORT_SKEW_STEP ps, and it drives at most
+# ECO_PORT_SKEW_SINKS clock pins.
 set port_skew_step [eco_setting ECO_PORT_SKEW_STEP 12]
 set port_skew_sinks [eco_setting ECO_PORT_SKEW_SINKS 400]
-set port_skew_early [eco_setting ECO_PORT_SKEW_EARLY 60]
+set port_skew_guard [eco_setting ECO_PORT_SKEW_GUARD 60]
 set late_derate [eco_setting ECO_LATE_DERATE 1.05]
+proc port_skew_outliers {arrivals mean target} {
+  set outliers {}
+  dict for {name arrival} $arrivals {
+    set deviation [expr {$arrival - $mean}]
+    if {abs($deviation) > $target} {
+      lappend outliers $name $deviation
+    }
+  }
+  return $outliers
+}
+proc port_skew_latencies {registers derate} {
+  set arrivals [dict create]
+  dict for {name arrival} [clock_arrivals $registers] {
+    dict set arrivals $name [expr {$arrival / $derate}]
+  }
+  return $arrivals
+}
 if {"port_skew" in $steps} {
   set registers [port_registers]
   set ::port_skew_done [dict create]
   for {set pass 1} {$pass <= 8} {incr pass} {
-    set arrivals [dict create]
-    dict for {name arrival} [clock_arrivals $registers] {
-      dict set arrivals $name [expr {$arrival / $late_derate}]
-    }
+    set arrivals [port_skew_latencies $registers $late_derate]
     set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
-    set outliers {}
-    dict for {name arrival} $arrivals {
-      if {$arrival - $mean > $port_skew_target} {
-        lappend outliers $name [expr {$arrival - $mean}]
+    set outliers [port_skew_outliers $arrivals $mean $port_skew_target]
+    set late 0
+    foreach {name deviation} $outliers {
+      if {$deviation > 0} {
+        incr late
       }
     }
     puts "eco: port skew pass $pass: [dict size $arrivals] port registers, mean [format %.1f $mean] ps,\
-      [expr {[llength $outliers] / 2}] beyond ${port_skew_target} ps"
+      $late late and [expr {[llength $outliers] / 2 - $late}] early beyond ${port_skew_target} ps"
     if {[llength $outliers] == 0} break
     set swapped 0
+    # A register below a cell moved in this pass waits for the next reading
+    set moved [dict create]
     foreach {name deviation} $outliers {
+      if {[dict exists $moved $name]} continue
+      set sign [expr {$deviation > 0 ? 1 : -1}]
       # One cell a pass for each register, the nearest to the leaf that may change
       foreach cell [clock_path [dict get $registers $name]] {
         if {[dict exists $::port_skew_done [$cell getName]]} continue
-        set to [faster [flavour [[$cell getMaster] getName]]]
+        set from [flavour [[$cell getMaster] getName]]
+        set to [expr {$sign > 0 ? [faster $from] : [slower $from]}]
         if {$to eq "" || [twin [$cell getMaster] $to] eq "NULL"} continue
         set sinks [clock_sinks $cell]
         if {[llength $sinks] > $port_skew_sinks} break
         set allowed 1
         foreach sink $sinks {
           if {![dict exists $arrivals $sink]} continue
-          set other [expr {[dict get $arrivals $sink] - $mean}]
-          if {$other - $port_skew_step < -$port_skew_early} {
+          # The sink's deviation after the move, on the side opposite the register's
+          set other [expr {-$sign * ([dict get $arrivals $sink] - $mean) + $port_skew_step}]
+          if {$other > $port_skew_guard} {
             set allowed 0
             break
           }
         }
         if {!$allowed} continue
         dict set ::port_skew_done [$cell getName] 1
+        foreach sink $sinks {
+          dict set moved $sink 1
+        }
         swap port_skew $cell $to
         incr swapped
         puts "eco: port skew: [$cell getName] ([llength $sinks] clock pins) to $to for $name\
@@ -446,12 +504,11 @@ if {"port_skew" in $steps} {
     }
     if {$swapped == 0} break
   }
+  set arrivals [port_skew_latencies $registers $late_derate]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
   set outliers {}
-  dict for {name arrival} [clock_arrivals $registers] {
-    set arrival [expr {$arrival / $late_derate}]
-    if {$arrival - $mean > $port_skew_target} {
-      lappend outliers "$name [format %+.1f [expr {$arrival - $mean}]]"
-    }
+  foreach {name deviation} [port_skew_outliers $arrivals $mean $port_skew_target] {
+    lappend outliers "$name [format %+.1f $deviation]"
   }
   puts "eco: port skew: [llength $outliers] port registers beyond ${port_skew_target} ps: [lrange $outliers 0 9]"
 }
@@ -618,10 +675,12 @@ report_check_types -max_slew -violators -scenes slow -max_count 40
 set remaining [slew_violators slow]
 puts "eco: [llength $remaining] pins over their slew limit at SS"
 puts "eco: [dict size [slew_over $slew_limit]] nets over $slew_limit ps at a standard cell's pin"
-set_max_transition -clock_path 60 [all_clocks]
 set remaining [slew_violators typical]
-puts "eco: [llength $remaining] pins over their limit at TT, clock pins over 60 ps"
+puts "eco: [llength $remaining] pins over their slew limit at TT"
 report_check_types -max_slew -violators -scenes typical -max_count 20
+set over [clock_slew_over typical 60]
+puts "eco: [dict size $over] clock pins over 60 ps at TT:\
+  [lrange [lsort -stride 2 -index 1 -real -decreasing $over] 0 19]"
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
 dict for {step count} $::swap_count {

@@ -7,6 +7,10 @@ set ::env(ECO_STEPS) "clock_slew port_skew slew hold"
 # flip-flop slowed (run 021)
 set ::env(ECO_SLOW_FLOPS) 1
 set ::env(ECO_SETUP_GUARD) 15
+# Port registers moved for skew keep every other port register within 42 ps
+# of the mean in this stage's own reading (whose mean sat about 9 ps above
+# sign-off's in run 020), against sign-off's 55.5 ps
+set ::env(ECO_PORT_SKEW_GUARD) 42
 source [file join [file dirname [info script]] ../common/flavour_eco.tcl]
 
 # The tile's abstract has obstructions over its whole outline on every
