@@ -24,7 +24,10 @@
 #     in rounds; then, with ECO_SLOW_FLOPS, the launching flip-flop of each
 #     path still under ECO_FLOP_HOLD_MARGIN ps (setup slack at least
 #     ECO_FLOP_SETUP_GUARD ps). A round that takes setup below
-#     ECO_SETUP_FLOOR ps is undone.
+#     ECO_SETUP_FLOOR ps, and below where it began, is undone.
+#  Between 3 and 4, with "setup" in ECO_STEPS: the data cells of each path
+#     under ECO_SETUP_TARGET ps of setup slack go one flavour faster where
+#     their hold slack allows (step 3a below).
 # Slower flavours are used only where the flow's Liberty files hold them at
 # every corner (the level's SLOW_LIB_FILES and FAST_LIB_FILES, and here TT).
 # Each swap is listed in reports/5_4_eco_swaps.txt; the result is
@@ -526,14 +529,97 @@ if {"slew" in $steps} {
     if {$swapped == 0} break
   }
 }
+
+# 3a. Setup, in rounds: on each path under ECO_SETUP_TARGET ps of setup slack
+# at SS, every cell of the data part (the launching flip-flop's output
+# included) goes one flavour faster if the hold slack through its output, at
+# any corner, is at least ECO_SETUP_HOLD_GUARD ps. A round that takes hold
+# below 0 and below its own start is undone. Clock tree cells are never
+# touched here.
+proc is_port_pin {pin} {
+  return [$pin is_top_level_port]
+}
+proc data_output_pins {pins} {
+  set cells {}
+  set data 0
+  foreach pin $pins {
+    if {!$data} {
+      if {[is_port_pin $pin] && ![sta::is_clock_src $pin] && [sta::pin_direction $pin] eq "input"} {
+        set data 1
+      } elseif {[sta::pin_direction $pin] eq "output" && ![is_port_pin $pin]} {
+        set launch [sta::sta_to_db_inst [$pin instance]]
+        if {[is_flop $launch]} {
+          set data 1
+          lappend cells [get_full_name $pin]
+        } elseif {[[$launch getMaster] isBlock]} {
+          set data 1
+        }
+      }
+      continue
+    }
+    if {[sta::pin_direction $pin] ne "output" || [is_port_pin $pin]} continue
+    lappend cells [get_full_name $pin]
+  }
+  return $cells
+}
+proc hold_wns {} {
+  return [sta::format_time [sta::worst_slack_cmd min] 3]
+}
+set setup_target [eco_setting ECO_SETUP_TARGET 5]
+set setup_hold_guard [eco_setting ECO_SETUP_HOLD_GUARD 8]
+if {"setup" in $steps} {
+  for {set round 1} {$round <= 6} {incr round} {
+    set hold_before [hold_wns]
+    # The paths' cells first, as names: a slack query may renew the paths
+    set candidates {}
+    foreach end [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 100000 -endpoint_path_count 1] {
+      set pins [[$end path] pins]
+      if {[get_full_name [lindex $pins 0]] eq [get_full_name [$end pin]]} {
+        set pins [lreverse $pins]
+      }
+      lappend candidates [data_output_pins $pins]
+    }
+    set count [llength $candidates]
+    set chosen [dict create]
+    foreach cells $candidates {
+      foreach pin_name $cells {
+        set iterm [find_iterm $pin_name]
+        if {$iterm eq "NULL"} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [dict exists $chosen [$inst getName]]} continue
+        set to [faster [flavour [[$inst getMaster] getName]]]
+        if {$to eq "" || [twin [$inst getMaster] $to] eq "NULL"} continue
+        if {[get_property [sta_pin $iterm] slack_min] < $setup_hold_guard} continue
+        dict set chosen [$inst getName] $inst
+      }
+    }
+    set undo {}
+    dict for {name inst} $chosen {
+      set master [$inst getMaster]
+      if {[swap_faster setup $inst]} {
+        lappend undo $inst $master
+      }
+    }
+    puts "eco: setup round $round: $count endpoints under ${setup_target} ps, [expr {[llength $undo] / 2}] cells made faster"
+    if {[llength $undo] == 0} break
+    set hold_after [hold_wns]
+    if {$hold_after < 0 && $hold_after < $hold_before} {
+      foreach {inst master} $undo {
+        $inst swapMaster $master
+        puts $::swaps_file "setup_undo [$inst getName] $master"
+        dict incr ::swap_count setup -1
+      }
+      puts "eco: setup round $round undone: hold would be $hold_after ps"
+      break
+    }
+    puts "eco: setup round $round: setup [setup_wns] ps, hold $hold_after ps"
+  }
+}
 eco_report "after the steps before hold"
 
 # 4. Hold, in rounds: one cell a failing path a round. Paths from a port
 # keep ECO_PORT_HOLD_MARGIN ps: flat timing across the hierarchy counts port
 # budgets from a mean arrival that includes the tiles' registers.
-proc is_port_pin {pin} {
-  return [$pin is_top_level_port]
-}
 set port_hold_margin [eco_setting ECO_PORT_HOLD_MARGIN 15]
 # A slower flavour at SS can double a weak cell's output slew
 set ::hold_slew_guard [eco_setting ECO_HOLD_SLEW_GUARD 140]
@@ -541,13 +627,14 @@ set ::hold_slew_guard [eco_setting ECO_HOLD_SLEW_GUARD 140]
 set ::frozen [dict create]
 set ::slowed [dict create]
 # One call: rounds at the given margins; flops 1 lets launching flip-flops be
-# slowed too. A round that takes setup below ECO_SETUP_FLOOR ps is undone,
-# and the call ends there.
+# slowed too. A round that takes setup below ECO_SETUP_FLOOR ps, and below
+# where the round began, is undone, and the call ends there.
 proc hold_rounds {hold_margin port_hold_margin flops setup_guard} {
   global rounds block
   set search_margin [expr {max($hold_margin, $port_hold_margin)}]
   set ::slow_flops $flops
   for {set round 1} {$round <= $rounds} {incr round} {
+    set wns_before [setup_wns]
     # The paths' cells first, as names: a slack query may renew the paths
     set candidates {}
     foreach end [find_timing_paths -path_delay min -slack_max $search_margin -group_path_count 100000 -endpoint_path_count 1] {
@@ -635,7 +722,7 @@ proc hold_rounds {hold_margin port_hold_margin flops setup_guard} {
       $stuck with no cell to slow"
     if {$swapped == 0} break
     set wns [setup_wns]
-    if {$wns < $::setup_floor} {
+    if {$wns < $::setup_floor && $wns < $wns_before} {
       foreach {inst master} $undo {
         $inst swapMaster $master
         puts $::swaps_file "hold_undo [$inst getName] $master"

@@ -1,7 +1,7 @@
 # Fix-up of the routed top after detailed routing: every step of
 # flavour_eco.tcl, with the typical views of the SRAM and the tiles
 set ::env(ECO_TYPICAL_LIBS) "$::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $::env(TOP_TILE_VIEWS)/vsr_tile_typical.lib"
-set ::env(ECO_STEPS) "clock_slew port_skew slew hold"
+set ::env(ECO_STEPS) "clock_slew port_skew slew setup hold"
 # Paths from a tile's output through one gate, and flip-flop to flip-flop
 # paths whose hold buffers are already R, need the gate or the launching
 # flip-flop slowed (run 021)
