@@ -21,3 +21,5 @@ run,level,stage,state,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 020,vsr,6_final,commit 35f9d82 with the views of tile run 018; denser grid over the tiles; routed in detail (0 router violations) and GDS without the fix-up after routing; whole signoff: 23 checks pass (drc lvs routing ir levels among them) and hold slew clocks mutants stay open,18.5,0.0,-5.9,0,0,7875.8,51693,020-top-grid-eco.rst
 021,vsr_tile,6_final,run 018's routed tile with the flavour fix-up of commit a9deaa6; signoff PASS,70.4,0.0,8.1,0,0,5298.2,39601,021-flavour-eco.rst
 021,vsr,6_final,run 020's routed top with the flavour fix-up of commit a9deaa6 and the tile's implant obstructions; whole signoff stopped before drc and levels; slew clocks mutants open,18.5,0.0,0.7,0,0,7875.8,51693,021-flavour-eco.rst
+022,vsr_tile,6_final,commit fa7aa1a from an empty work area; figures as in run 021; signoff PASS,70.4,0.0,8.1,0,0,5298.2,39601,022-rebuild.rst
+022,vsr,6_final,commit fa7aa1a from an empty work area; flavour fix-up with a setup step; whole signoff: 24 pass (drc lvs routing ir among them); slack fails on two port paths; levels passes run alone; slew clock-slew mutants open,-16.4,-16.4,-1.4,0,0,7902.1,52070,022-rebuild.rst
