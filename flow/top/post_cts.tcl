@@ -280,7 +280,12 @@ proc set_chain {index driver pin count} {
   $pin disconnect
   set master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
   set net [[$driver findITerm Y] getNet]
-  lassign [$driver getLocation] x y
+  # The chain stands at the tile's pin, so that the last wire is short: in
+  # run 022 the chains stood at drivers placed halfway to far taps, and the
+  # tiles' clock pins read up to 251 ps of slew at TT.
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2 + 2 * [$master getHeight]}]
   set pads {}
   for {set stage 1} {$stage <= $count} {incr stage} {
     set pad [odb::dbInst_create $block $master clk_tile_pad_${index}_$stage]
@@ -304,6 +309,7 @@ foreach entry $drivers {
   dict set correction [lindex $entry 0] 0.0
   dict set chain [lindex $entry 0] 0
   dict set stage_delay [lindex $entry 0] 18.0
+  dict set least [lindex $entry 0] 0
 }
 set choose [lmap entry $drivers {lindex $entry 0}]
 set last_arrival [dict create]
@@ -335,11 +341,15 @@ for {set pass 1} {$pass <= 5} {incr pass} {
       # 340 um away for tile 0 and read 326 ps of slew at the driver's input).
       if {$distance > 100.0} {
         place_clock_buffer $driver [expr {($tx + $px) / 2}] [expr {($ty + $py) / 2}]
+        # and a chain of at least one buffer at the pin drives the last wire
+        dict set least $index 1
       } else {
+        dict set least $index 0
         place_clock_buffer $driver $px [expr {$py + 2 * [$buffer_master getHeight]}]
       }
       lappend report "tile $index tap [$net getName] ([format %.0f $distance] um, estimate [format %.0f $estimate])"
     }
+    dict set chain $index [expr {max([dict get $least $index], [dict get $chain $index])}]
     set_chain $index $driver $pin [dict get $chain $index]
   }
   global_connect
@@ -365,13 +375,14 @@ for {set pass 1} {$pass <= 5} {incr pass} {
     }
     dict set last_arrival $index [list $arrival $count]
     set error [expr {$target - $arrival}]
-    if {$error < -0.5 * [dict get $stage_delay $index] && $count == 0} {
-      # Late with no chain: an earlier tap
+    set floor [dict get $least $index]
+    if {$error < -0.5 * [dict get $stage_delay $index] && $count <= $floor} {
+      # Late with the shortest chain: an earlier tap
       dict set correction $index [expr {[dict get $correction $index] + $error}]
       lappend choose $index
       dict unset last_arrival $index
     } else {
-      dict set chain $index [expr {max(0, $count + round($error / [dict get $stage_delay $index]))}]
+      dict set chain $index [expr {max($floor, $count + round($error / [dict get $stage_delay $index]))}]
     }
   }
   puts "post_cts: tile clock round $round pass $pass: $report"

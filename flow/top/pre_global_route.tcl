@@ -85,3 +85,11 @@ if {[string first -allow_congestion $args] >= 0} {
   }
 }
 puts "pre_global_route: global_route $::env(GLOBAL_ROUTE_ARGS)"
+
+# No buffer removal in the repair after global route: in the first run with a
+# slew limit on the tiles' pins, repair_timing removed the buffers of the
+# tiles' hold net (one driver, six tiles, 500 um) and left 1,243 ps of slew at
+# slice[0].column/hold, which no later step would mend. The repair after the
+# tree keeps its removals: global route's repair_design runs after it.
+set ::env(SKIP_BUFFER_REMOVAL) 1
+puts "pre_global_route: repair_timing without buffer removal"

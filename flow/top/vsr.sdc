@@ -41,6 +41,12 @@ if {![info exists ::env(SDC_CLOCK_DRIVER)] || $::env(SDC_CLOCK_DRIVER)} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $driver_ports
 set_load 5 [all_outputs]
 
+# Slew limit on every pin, the cells' own Liberty limit (320 ps). The tiles'
+# views carry no limit on their input pins, so without this no repair saw a
+# long top wire into a tile: in run 022 tile 0's scan input read 781 ps of
+# slew at SS, and the tile's setup time at the pin grew with it.
+set_max_transition 320 [current_design]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
