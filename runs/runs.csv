@@ -23,3 +23,5 @@ run,level,stage,state,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 021,vsr,6_final,run 020's routed top with the flavour fix-up of commit a9deaa6 and the tile's implant obstructions; whole signoff stopped before drc and levels; slew clocks mutants open,18.5,0.0,0.7,0,0,7875.8,51693,021-flavour-eco.rst
 022,vsr_tile,6_final,commit fa7aa1a from an empty work area; figures as in run 021; signoff PASS,70.4,0.0,8.1,0,0,5298.2,39601,022-rebuild.rst
 022,vsr,6_final,commit fa7aa1a from an empty work area; flavour fix-up with a setup step; whole signoff: 24 pass (drc lvs routing ir among them); slack fails on two port paths; levels passes run alone; slew clock-slew mutants open,-16.4,-16.4,-1.4,0,0,7902.1,52070,022-rebuild.rst
+023,vsr_tile,6_final,commit 02a5184 from an empty work area; figures as in runs 021 and 022; signoff PASS,70.4,0.0,8.1,0,0,5298.2,39601,023-top-slew-limit.rst
+023,vsr,6_final,commit 0778f9e (slew limit on every pin; tile clock chains at the pin; no buffer removal at global route); whole signoff: 25 pass (drc lvs routing ir levels among them); hold met; setup -5.6 ps on one clock gate enable; slew clock-slew port-skew mutants open,-5.6,-5.6,2.6,0,0,7972.8,52551,023-top-slew-limit.rst
