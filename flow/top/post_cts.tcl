@@ -31,7 +31,11 @@ proc place_clock_buffer {inst x y} {
 # their registers, and their nets gave the worst clock slews at sign-off (up to
 # 168 ps at TT against 60). Each such leaf moves to the centre of its
 # registers; a leaf whose registers spread over more than 120 um is split in
-# two by position, a new buffer driving the far half.
+# two by position, a new buffer driving the far half. The spread is judged
+# first: in run 023 a leaf that stood at the centre of ten registers spread
+# over 241 um was never split, and read 123 ps of clock slew at TT. A clock
+# gate counts as a sink like a register (run 023: a leaf 161 um from a gate
+# that it fed, 110 ps at the gate's clock pin).
 proc leaf_sinks {inst} {
   set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
@@ -41,7 +45,7 @@ proc leaf_sinks {inst} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set master [[$iterm getInst] getMaster]
-    if {[regexp {^(BUF|CLKBUF|HB|ICG)} [$master getName]] || [$master isBlock]} {
+    if {[regexp {^(BUF|CLKBUF|HB)} [$master getName]] || [$master isBlock]} {
       return {}
     }
     lappend sinks $iterm
@@ -69,8 +73,9 @@ foreach inst [$block getInsts] {
   if {[llength $sinks] == 0} continue
   lassign [sink_box $sinks] cx cy x0 x1 y0 y1
   lassign [$inst getLocation] bx by
-  if {abs($cx - $bx) + abs($cy - $by) <= 20 * $dbu} continue
-  if {($x1 - $x0) + ($y1 - $y0) > 120 * $dbu && [llength $sinks] >= 2} {
+  set spread [expr {($x1 - $x0) + ($y1 - $y0) > 120 * $dbu && [llength $sinks] >= 2}]
+  if {!$spread && abs($cx - $bx) + abs($cy - $by) <= 20 * $dbu} continue
+  if {$spread} {
     # Split along the longer side, at the median
     set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 0 : 1}]
     set keyed [lmap iterm $sinks {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]

@@ -93,3 +93,11 @@ puts "pre_global_route: global_route $::env(GLOBAL_ROUTE_ARGS)"
 # tree keeps its removals: global route's repair_design runs after it.
 set ::env(SKIP_BUFFER_REMOVAL) 1
 puts "pre_global_route: repair_timing without buffer removal"
+
+# Slew margin for global route's repair_design: a quarter of each limit.
+# In run 023 the pins that missed 320 ps after routing (up to 424 ps at SS)
+# were single wires of 150 to 176 um from a BUFx3 that read under the limit
+# on global route's parasitics, so routed wires came out up to a third
+# slower than the estimate.
+set ::env(SLEW_MARGIN) 25
+puts "pre_global_route: repair_design with a slew margin of $::env(SLEW_MARGIN)%"
