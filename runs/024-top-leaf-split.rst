@@ -79,3 +79,55 @@ examined in this run.
 .. image:: 024-top-final.png
 
 The routed top (``make top-picture TOP_STAGE=6_final PICTURE_SIGNALS=1``).
+
+Sign-off
+--------
+
+``signoff run signoff/vsr.toml --record -j 12`` (signoff 1.6d), with the
+tile's run 023 report in place::
+
+    SIGNOFF OPEN vsr (not signed off): 25 passed; open: mutants, slack,
+      clocks, electrical
+
+- pass: lock, design, size, bench, placement, structure, equiv,
+  parasitics, corners, crossings, coverage, grid, gatesim, macros, power,
+  routing, ir, lvs, exceptions, constrained, sdc, rtl, drc (1,685 s, 360
+  of the 1,800 windows) and levels.
+- slack: 35 of 36 items pass; hold passes at every corner (+1.1 ps).
+  setup/func/SS misses by 1.7 ps on one of 27,435 endpoints, ``elem_valid``
+  to ``_51030_/ENA`` (run 023: -5.6 ps).
+- electrical: slew 5 pins over 320 ps at SS (worst ``scan_out[29]``
+  352.0 ps, ``_35788_/A`` 343.8 ps), 1 at TT and 1 at FF (``scan_out[29]``);
+  and a new miss, capacitance on ``_37316_/Y``, 23.34 fF against
+  23.04 fF at SS (23.46 at FF), in both modes. Run 023: 11, 5 and 5 slew
+  pins, no capacitance miss.
+- clocks: clock slew at TT on 3 of 11,269 pins in both modes (worst
+  ``result.entry_live[2][24]`` 72.8 ps; run 023: 15, worst 122.8 ps); port
+  skew in the functional mode on ``registers.lane_enable[30]``, 64.7 ps at
+  SS and 56.7 ps at TT against 55.55 ps, 2 of 4,398 port registers (run
+  023: 65.0 and 57.3 ps; FF now passes).
+- mutants: 24 of 30; the survivors again not tried ("the design is too
+  large"); the row stays ``tool:``.
+
+Figures written to ``runs/signoff.csv``: setup -1.7 ps, hold +1.1 ps, cell
+area 8,042.8 um2, wire 776,732 um, power 401.4 mW.
+
+Other checks
+------------
+
+``make flat-sta FLAT_STAGE=signoff``: setup +3.8 ps at SS, +232.9 ps at
+FF; hold +6.1 ps at SS, -0.3 ps at FF in both modes (tile 4's
+``g_carry[1].carry_node.sum_value[17]`` into the top's
+``result.entry_data[1][561]``); FAIL (run 023: -1.5 ps).
+
+``make scan-shift-vsr``: all 61 chains (52,509 flip-flops, longest 932)
+shift, PASS.
+
+``make check-targets``: every target passes but tile utilization (64.17%):
+channels at most 10.8 um, layers as before, IR drop 0.356% tile, 1.955%
+top, 2.311% in all, SLVT 0.70% (2,591 of 369,831 cells; top 823 of
+53,023), 98.14% of flip-flops behind clock gates, latency 27 cycles,
+carry loop 4 cycles.
+
+A CI rehearsal (``.ci/run`` in a fresh clone of ``8e675cc``, empty
+``HOME``, ``TILE_CORES=3``) passed in 11 minutes 6 seconds.

@@ -16,12 +16,14 @@ which passes `signoff` whole.
 
 ## Targets and results
 
-The figures below come from run 023 (both levels rebuilt from an empty work
-area, the top at commit `0778f9e`, record in `runs/023-top-slew-limit.rst`,
-sign-off figures in `runs/signoff.csv`) and earlier runs where named. The
-tile is routed and signed off. The top is routed to GDS; its whole sign-off
-run passes 25 checks and leaves setup on one endpoint (-5.6 ps), slew,
-clock slew, port skew on one register and mutants open (see Status).
+The figures below come from run 024 (the top at commit `8e675cc`, from run
+023's placement; record in `runs/024-top-leaf-split.rst`, sign-off figures
+in `runs/signoff.csv`), run 023 (both levels rebuilt from an empty work
+area, the tile at `02a5184`; `runs/023-top-slew-limit.rst`) and earlier
+runs where named. The tile is routed and signed off. The top is routed to
+GDS; its whole sign-off run passes 25 checks and leaves setup on one
+endpoint (-1.7 ps), slew on five pins, capacitance on one, clock slew on
+three, port skew on one register and mutants open (see Status).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -29,19 +31,19 @@ clock slew, port skew on one register and mutants open (see Status).
 | Lone scan (carry loop) | one chunk every 4 cycles | 4.00 cycles a chunk | bench |
 | Bank read to result bus | at most 40 cycles | 27 | bench |
 | Tile sign-off | `signoff` PASS | SIGNOFF PASS, setup +70.4 ps, hold +8.1 ps | runs 021 to 023 |
-| Top setup | met | -5.6 ps at SS in the functional mode on one endpoint, `elem_valid` into clock gate `_51030_`'s enable (miss, `signoff` slack); met at TT and FF and in the shift mode; run 022: -16.4 ps | run 023 |
-| Top hold | met | +2.6 ps, met at every corner in both modes; run 022: -1.4 ps | run 023 |
-| Top routing | routed to M7, sign-off | routed in detail on M2 to M7, 0 violations in the router; `signoff` routing, drc (360 of 1,800 windows) and lvs pass | run 023 |
-| Tile utilization | 58% | 58.0% placed, 64.17% routed (miss) | `make check-targets`, run 023 |
-| Channels between tiles and rows | at most 12 um | 10.368 and 10.8 um | `make check-targets`, run 023 |
-| Routing layers | tiles M1 to M6, top M7, M8 and M9 power | tile signals and supply up to M5; top signals up to M7, supply up to M9 | `make check-targets`, run 023 |
-| SLVT share | at most 32% of cells | 0.71% of both levels' 369,359 cells (tile 221 of 39,601, top 862 of 52,551) | `make check-targets`, run 023 |
-| Flip-flops behind clock gates | at least 90% | 98.14% of both levels' 52,509 flip-flops | `make check-targets`, run 023 |
-| Scan chains | at most 1,000 flip-flops, one clock | 6 of 859 or 860 a tile; top: all 61 chains (52,509 flip-flops, longest 932) shift on the routed netlist | `make scan-shift-tile` (run 022), `scan-shift-vsr` (run 023) |
+| Top setup | met | -1.7 ps at SS in the functional mode on one endpoint, `elem_valid` into clock gate `_51030_`'s enable (miss, `signoff` slack); met at TT and FF and in the shift mode; run 023: -5.6 ps | run 024 |
+| Top hold | met | +1.1 ps, met at every corner in both modes | run 024 |
+| Top routing | routed to M7, sign-off | routed in detail on M2 to M7, 0 violations in the router; `signoff` routing, drc (360 of 1,800 windows) and lvs pass | run 024 |
+| Tile utilization | 58% | 58.0% placed, 64.17% routed (miss) | `make check-targets`, run 024 |
+| Channels between tiles and rows | at most 12 um | 10.368 and 10.8 um | `make check-targets`, run 024 |
+| Routing layers | tiles M1 to M6, top M7, M8 and M9 power | tile signals and supply up to M5; top signals up to M7, supply up to M9 | `make check-targets`, run 024 |
+| SLVT share | at most 32% of cells | 0.70% of both levels' 369,831 cells (tile 221 of 39,601, top 823 of 53,023) | `make check-targets`, run 024 |
+| Flip-flops behind clock gates | at least 90% | 98.14% of both levels' 52,509 flip-flops | `make check-targets`, run 024 |
+| Scan chains | at most 1,000 flip-flops, one clock | 6 of 859 or 860 a tile; top: all 61 chains (52,509 flip-flops, longest 932) shift on the routed netlist | `make scan-shift-tile` (run 022), `scan-shift-vsr` (run 024) |
 | Idle power | at most 15% of full load | 3.5% (0.97 of 28.01 mW, one tile) | `make power-tile`, run 013 |
 | Partial-load power | at most 40% of full load | 14.4% (4.04 mW) | `make power-tile`, run 013 |
 | One lane per tile | reported | 72.7% (20.36 mW) | `make power-tile`, run 013 |
-| Static IR drop | 1% tile, 2% top | 0.356% tile; top 1.953% (`signoff`, with the tiles' current); 2.309% in all | `make check-targets`, run 023 |
+| Static IR drop | 1% tile, 2% top | 0.356% tile; top 1.955% (`signoff`, with the tiles' current); 2.311% in all | `make check-targets`, run 024 |
 | Line and branch coverage | 90% | 100% and 99.0% top, 100% tile | `make test-coverage` |
 | Mutants | 26 of 30, 14 of 20 | 24 of 30 (miss, listed), 20 of 20 | `make test-mutants` |
 | Cells | about 222,000 | 8 x 35,727 + 33,797 = 319,613 synthesized | runs 013, 014 |
@@ -64,31 +66,38 @@ ended at -39.8 ps (run 022: -121.4 ps), and the fix-up after routing
 (`flow/common/flavour_eco.tcl`, cell flavours only) took the routed top
 from setup -38.2 ps and hold -5.7 ps to -5.6 ps and +2.6 ps.
 
-The top's whole `signoff run signoff/vsr.toml` (both modes, run after the
-tile's own run had ended) passes 25 checks, among them drc, lvs, routing,
+Run 024 took run 023's placed top again from the tree (commit `8e675cc`):
+the tree's leaf step now splits a leaf whose registers spread over 120 um
+even when it stands at their centre (run 023 had left one over 241 um
+whole, 122.8 ps of clock slew), and global route's `repair_design` keeps a
+25% slew margin (run 023's worst slews were wires that global route's
+estimate put under the limit and routing made a third slower).
+
+The top's whole `signoff run signoff/vsr.toml` on run 024 (both modes, with
+the tile's own run ended) passes 25 checks, among them drc, lvs, routing,
 ir, levels, crossings, equiv, rtl and gatesim. These stay open, each in
 `signoff/pending` with its figure:
 
-- Slack: setup -5.6 ps at SS on one endpoint, `elem_valid` into the enable
+- Slack: setup -1.7 ps at SS on one endpoint, `elem_valid` into the enable
   of clock gate `_51030_` (its data cells are SL already; the gate's clock
-  comes 167 ps before the port's reference). Hold passes at every corner.
-- Slew: 11 pins over 320 ps at SS (worst 424.1 ps), 5 at TT, 5 at FF. The
-  worst are single wires of 150 to 176 um from a BUFx3 that global route's
-  estimate put under the limit.
-- Clocks: clock slew over 60 ps at TT on 15 of 11,269 clock pins (worst
-  122.8 ps: a leaf buffer feeding ten registers spread over 241 um, which
-  the tree's leaf step never split because it judged the distance to the
-  registers' centre first); port skew on `registers.lane_enable[30]`,
-  65.0 ps after the mean at SS against 55.55 ps.
+  comes about 167 ps before the port's reference). Hold passes at every
+  corner.
+- Electrical: slew on 5 pins over 320 ps at SS (worst `scan_out[29]`,
+  352.0 ps), 1 at TT and 1 at FF; capacitance on one pin, 23.34 fF against
+  23.04 fF (run 023: 11 slew pins at SS, no capacitance miss).
+- Clocks: clock slew over 60 ps at TT on 3 of 11,269 clock pins (worst
+  72.8 ps; run 023: 15, worst 122.8 ps); port skew on
+  `registers.lane_enable[30]`, 64.7 ps after the mean at SS against
+  55.55 ps.
 - Mutants: 24 of 30 over all modules (bar 26). The six survivors cannot be
   reached from the ports, and `signoff` did not try them for equivalence
-  ("the design is too large", again on run 023), so the row in
+  ("the design is too large", again on runs 023 and 024), so the row in
   `signoff/pending` starts with `tool:`. Its reason gives the structural
   cause of each.
 
 Other items:
 
-- Static IR drop at the top is 1.953% against 2% (run 023).
+- Static IR drop at the top is 1.955% against 2% (run 024).
 - Tile utilization is 64.17% routed against 58%: the floorplan sizes the
   core at 58% of the scan netlist, and the tree and hold repair add 3,595
   cells.
@@ -96,13 +105,13 @@ Other items:
   specification and run 013); the top's bounding box grew to 594.432 um.
 - Cells: about 320,000 against the requirement's estimate of 222,000.
   `LANES` = 2 would come nearer but halves the throughput, so `LANES` stays 4.
-- Flat timing of run 023 with all eight copies of the tile, on both levels'
+- Flat timing of run 024 with all eight copies of the tile, on both levels'
   sign-off netlists and parasitics (`make flat-sta FLAT_STAGE=signoff`),
-  fails: setup +2.9 ps at SS; hold -1.5 ps at FF in both modes, from tile
-  4's carry node into the top's result entries, which the top with the
-  tile's views times as met.
-- `make check-targets` on run 023 passes every target but tile utilization.
-- Power at the top: `signoff` gives 401.3 mW for run 023, counting each
+  fails: setup +3.8 ps at SS; hold -0.3 ps at FF in both modes (run 023:
+  -1.5 ps), from tile 4's carry node into the top's result entries, which
+  the top with the tile's views times as met.
+- `make check-targets` on run 024 passes every target but tile utilization.
+- Power at the top: `signoff` gives 401.4 mW for run 024, counting each
   tile with the 27.94 mW of its own run. Run 022's 176.5 mW was read while
   the tile's run, started alongside, had emptied its folder, so the tiles
   counted nothing (176.5 + 8 x 27.94 = 400.0 mW).
@@ -111,7 +120,8 @@ Other items:
   instantiates the tile elsewhere must set one too. The fix-up's set of
   port registers is its own reading, whose mean sat about 9 ps above
   sign-off's in run 020, so its window of 42 ps stands for about 51 ps at
-  sign-off; in run 023 it left `lane_enable[30]` outside sign-off's window.
+  sign-off; in runs 023 and 024 it left `lane_enable[30]` outside
+  sign-off's window.
   Flat timing reads hold up to 1.5 ps worse at the tile's output than the
   top with the tile's views does.
 
