@@ -64,10 +64,14 @@ $(TOP_KEYS)/route.key: $(TOP_KEYS)/cts.key top-force
 	@$(STAMP) $@ $(TOP_KEYS)/cts.key flow/top/pre_global_route.tcl
 
 $(TOP_KEYS)/eco.key: $(TOP_KEYS)/route.key top-force
-	@$(STAMP) $@ $(TOP_KEYS)/route.key flow/common/eco_extract.tcl flow/common/flavour_eco.tcl flow/top/eco.tcl $(TOP_VIEWS) $(TOP_TILE_VIEWS)/vsr_tile_typical.lib
+	@$(STAMP) $@ $(TOP_KEYS)/route.key flow/common/eco_extract.tcl flow/common/flavour_eco.tcl flow/top/eco.tcl \
+		flow/top/eco_settings.tcl $(TOP_VIEWS) $(TOP_TILE_VIEWS)/vsr_tile_typical.lib
 
-$(TOP_KEYS)/final.key: $(TOP_KEYS)/eco.key top-force | $(TOP_TILE_GDS)
-	@$(STAMP) $@ $(TOP_KEYS)/eco.key $(TOP_TILE_GDS) flow/top/pre_final_report.tcl
+$(TOP_KEYS)/route_eco.key: $(TOP_KEYS)/eco.key top-force
+	@$(STAMP) $@ $(TOP_KEYS)/eco.key flow/top/route_eco.tcl
+
+$(TOP_KEYS)/final.key: $(TOP_KEYS)/route_eco.key top-force | $(TOP_TILE_GDS)
+	@$(STAMP) $@ $(TOP_KEYS)/route_eco.key $(TOP_TILE_GDS) flow/top/pre_final_report.tcl
 
 # Synthesis, with the tiles and SRAMs as black boxes
 $(TOP_RESULTS)/1_synth.odb: $(TOP_KEYS)/synth.key
@@ -100,13 +104,27 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_KEYS)/route.key | $(TOP_RESULTS)/5_1_grt.
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell
 
 # Fix-up after routing, on extracted parasitics, by cell flavour alone: clock
-# slew, port skew, slew and hold (common/eco_extract.tcl, common/flavour_eco.tcl)
-$(TOP_RESULTS)/5_route.odb: $(TOP_KEYS)/eco.key | $(TOP_RESULTS)/5_3_fillcell.odb
+# slew, port skew, slew, setup and hold (common/eco_extract.tcl,
+# common/flavour_eco.tcl)
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_KEYS)/eco.key | $(TOP_RESULTS)/5_3_fillcell.odb
 	$(TOP_OPENROAD_RUN)=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 		ECO_INPUT=5_3_fillcell.odb ECO_SPEF=$(TOP_RESULTS)/5_4_eco_in.spef
 	$(TOP_OPENROAD_RUN)=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		ECO_INPUT=5_3_fillcell.odb ECO_SPEF=$(TOP_RESULTS)/5_4_eco_in.spef
-	cp $(TOP_RESULTS)/5_4_eco.odb $@
+
+# Fix-up by new cells and a new detailed route for what flavours cannot mend
+# (top/route_eco.tcl), then the fix-up by flavour again on its parasitics
+$(TOP_RESULTS)/5_5_route_eco.odb: $(TOP_KEYS)/route_eco.key | $(TOP_RESULTS)/5_4_eco.odb
+	$(TOP_OPENROAD_RUN)=$(CURDIR)/flow/top/route_eco.tcl RUN_LOG_NAME_STEM=5_5_route_eco \
+		ECO_INPUT=5_4_eco.odb ECO_SPEF=$(TOP_RESULTS)/5_4_eco_in.spef
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_KEYS)/route_eco.key | $(TOP_RESULTS)/5_5_route_eco.odb
+	$(TOP_OPENROAD_RUN)=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract \
+		ECO_INPUT=5_5_route_eco.odb ECO_SPEF=$(TOP_RESULTS)/5_6_eco_in.spef
+	$(TOP_OPENROAD_RUN)=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_6_eco \
+		ECO_INPUT=5_5_route_eco.odb ECO_SPEF=$(TOP_RESULTS)/5_6_eco_in.spef \
+		ECO_OUTPUT=$(TOP_RESULTS)/5_6_eco.odb ECO_SWAPS=$(TOP_REPORTS)/5_6_eco_swaps.txt
+	cp $(TOP_RESULTS)/5_6_eco.odb $@
 	$(TOP_ORFS) do-5_route.sdc
 
 # Final report, netlist, SPEF and GDS with the tiles' layout. The fix-up may

@@ -82,7 +82,7 @@ set flop_hold_margin [eco_setting ECO_FLOP_HOLD_MARGIN 1]
 set flop_setup_guard [eco_setting ECO_FLOP_SETUP_GUARD 40]
 set ::setup_floor [eco_setting ECO_SETUP_FLOOR 0]
 
-set swaps_file [open $::env(REPORTS_DIR)/5_4_eco_swaps.txt w]
+set swaps_file [open [eco_setting ECO_SWAPS $::env(REPORTS_DIR)/5_4_eco_swaps.txt] w]
 puts $swaps_file "# step instance from to"
 set ::swap_count [dict create]
 
@@ -238,14 +238,7 @@ proc eco_report {when} {
 proc setup_wns {} {
   return [sta::format_time [sta::worst_slack_cmd max] 3]
 }
-eco_report "before the fix-up"
-set setup_before [setup_wns]
-
-# 1. Clock slew at TT, read pin by pin: a max transition set on the clock
-# path and the checker's report at one scene listed none of the clock pins
-# over it (run 021; a probe on the tile found 16 pins over 20 ps that the
-# report left out), so each register's and clock gate's clock pin is read
-# with report_slews at TT.
+# Procedures that the steps below and the routed fix-up (route_eco.tcl) share
 proc clock_slews {corner} {
   set pins [get_pins -quiet [all_registers -clock_pins]]
   foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
@@ -263,6 +256,7 @@ proc clock_slews {corner} {
   }
   return $slews
 }
+
 proc clock_slew_over {corner target} {
   set over [dict create]
   dict for {pin slew} [clock_slews $corner] {
@@ -272,35 +266,11 @@ proc clock_slew_over {corner target} {
   }
   return $over
 }
-if {"clock_slew" in $steps} {
-  for {set pass 1} {$pass <= 3} {incr pass} {
-    set over [clock_slew_over typical $clock_slew_target]
-    set drivers [dict create]
-    dict for {pin slew} $over {
-      set inst [driver_inst $pin]
-      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-      dict set drivers [$inst getName] $inst
-    }
-    set swapped 0
-    dict for {name inst} $drivers {
-      incr swapped [swap_faster clock_slew $inst]
-    }
-    puts "eco: clock slew pass $pass: [dict size $over] clock pins over ${clock_slew_target} ps at TT,\
-      [dict size $drivers] drivers, $swapped swapped"
-    if {$swapped == 0} break
-  }
-  set over [clock_slew_over typical $clock_slew_target]
-  set worst [lrange [lsort -stride 2 -index 1 -real -decreasing $over] 0 9]
-  puts "eco: clock slew: [dict size $over] clock pins over ${clock_slew_target} ps at TT: $worst"
-}
 
-# 2. Port skew at SS: registers on the core clock's port paths, found through
-# the netlist, forward from the input ports and backward from the output
-# ports, through combinational cells, to the first flip-flops. The clock
-# ports and the scan enable (held at 0 in the functional mode) are left out.
 proc is_flop {inst} {
   return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
 }
+
 proc port_registers {} {
   set found [dict create]
   set seen [dict create]
@@ -359,6 +329,7 @@ proc port_registers {} {
   }
   return $found
 }
+
 proc clock_pin {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isClocked]} {
@@ -367,6 +338,7 @@ proc clock_pin {inst} {
   }
   return NULL
 }
+
 proc clock_arrivals {registers} {
   set arrivals [dict create]
   dict for {name inst} $registers {
@@ -379,7 +351,7 @@ proc clock_arrivals {registers} {
   }
   return $arrivals
 }
-# The clock path's cells from the register up to the clock port
+
 proc clock_path {inst} {
   set path {}
   set iterm [clock_pin $inst]
@@ -400,8 +372,7 @@ proc clock_path {inst} {
   }
   return $path
 }
-# The registers and clock pins that a clock cell drives, through buffers,
-# inverters and clock gates
+
 proc clock_sinks {cell} {
   set sinks {}
   set queue [list $cell]
@@ -424,6 +395,100 @@ proc clock_sinks {cell} {
   }
   return $sinks
 }
+
+proc port_skew_outliers {arrivals mean target} {
+  set outliers {}
+  dict for {name arrival} $arrivals {
+    set deviation [expr {$arrival - $mean}]
+    if {abs($deviation) > $target} {
+      lappend outliers $name $deviation
+    }
+  }
+  return $outliers
+}
+
+proc port_skew_latencies {registers derate} {
+  set arrivals [dict create]
+  dict for {name arrival} [clock_arrivals $registers] {
+    dict set arrivals $name [expr {$arrival / $derate}]
+  }
+  return $arrivals
+}
+
+proc is_port_pin {pin} {
+  return [$pin is_top_level_port]
+}
+
+proc data_output_pins {pins} {
+  set cells {}
+  set data 0
+  foreach pin $pins {
+    if {!$data} {
+      if {[is_port_pin $pin] && ![sta::is_clock_src $pin] && [sta::pin_direction $pin] eq "input"} {
+        set data 1
+      } elseif {[sta::pin_direction $pin] eq "output" && ![is_port_pin $pin]} {
+        set launch [sta::sta_to_db_inst [$pin instance]]
+        if {[is_flop $launch]} {
+          set data 1
+          lappend cells [get_full_name $pin]
+        } elseif {[[$launch getMaster] isBlock]} {
+          set data 1
+        }
+      }
+      continue
+    }
+    if {[sta::pin_direction $pin] ne "output" || [is_port_pin $pin]} continue
+    lappend cells [get_full_name $pin]
+  }
+  return $cells
+}
+
+proc hold_wns {} {
+  return [sta::format_time [sta::worst_slack_cmd min] 3]
+}
+
+# A script that sources this one for its procedures and loaded design stops here
+if {[info exists ::eco_library_only]} {
+  return
+}
+
+eco_report "before the fix-up"
+set setup_before [setup_wns]
+
+# 1. Clock slew at TT, read pin by pin: a max transition set on the clock
+# path and the checker's report at one scene listed none of the clock pins
+# over it (run 021; a probe on the tile found 16 pins over 20 ps that the
+# report left out), so each register's and clock gate's clock pin is read
+# with report_slews at TT.
+if {"clock_slew" in $steps} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set over [clock_slew_over typical $clock_slew_target]
+    set drivers [dict create]
+    dict for {pin slew} $over {
+      set inst [driver_inst $pin]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+      dict set drivers [$inst getName] $inst
+    }
+    set swapped 0
+    dict for {name inst} $drivers {
+      incr swapped [swap_faster clock_slew $inst]
+    }
+    puts "eco: clock slew pass $pass: [dict size $over] clock pins over ${clock_slew_target} ps at TT,\
+      [dict size $drivers] drivers, $swapped swapped"
+    if {$swapped == 0} break
+  }
+  set over [clock_slew_over typical $clock_slew_target]
+  set worst [lrange [lsort -stride 2 -index 1 -real -decreasing $over] 0 9]
+  puts "eco: clock slew: [dict size $over] clock pins over ${clock_slew_target} ps at TT: $worst"
+}
+
+# 2. Port skew at SS: registers on the core clock's port paths, found through
+# the netlist, forward from the input ports and backward from the output
+# ports, through combinational cells, to the first flip-flops. The clock
+# ports and the scan enable (held at 0 in the functional mode) are left out.
+# The clock path's cells from the register up to the clock port
+# The registers and clock pins that a clock cell drives, through buffers,
+# inverters and clock gates
 # Arrivals at SS are read with the late derate taken out, as latencies. A
 # register beyond ECO_PORT_SKEW ps of the mean on either side has one cell of
 # its clock path moved a flavour a pass, from the leaf up: faster for a late
@@ -436,23 +501,6 @@ set port_skew_step [eco_setting ECO_PORT_SKEW_STEP 12]
 set port_skew_sinks [eco_setting ECO_PORT_SKEW_SINKS 400]
 set port_skew_guard [eco_setting ECO_PORT_SKEW_GUARD 60]
 set late_derate [eco_setting ECO_LATE_DERATE 1.05]
-proc port_skew_outliers {arrivals mean target} {
-  set outliers {}
-  dict for {name arrival} $arrivals {
-    set deviation [expr {$arrival - $mean}]
-    if {abs($deviation) > $target} {
-      lappend outliers $name $deviation
-    }
-  }
-  return $outliers
-}
-proc port_skew_latencies {registers derate} {
-  set arrivals [dict create]
-  dict for {name arrival} [clock_arrivals $registers] {
-    dict set arrivals $name [expr {$arrival / $derate}]
-  }
-  return $arrivals
-}
 if {"port_skew" in $steps} {
   set registers [port_registers]
   set ::port_skew_done [dict create]
@@ -536,35 +584,6 @@ if {"slew" in $steps} {
 # any corner, is at least ECO_SETUP_HOLD_GUARD ps. A round that takes hold
 # below 0 and below its own start is undone. Clock tree cells are never
 # touched here.
-proc is_port_pin {pin} {
-  return [$pin is_top_level_port]
-}
-proc data_output_pins {pins} {
-  set cells {}
-  set data 0
-  foreach pin $pins {
-    if {!$data} {
-      if {[is_port_pin $pin] && ![sta::is_clock_src $pin] && [sta::pin_direction $pin] eq "input"} {
-        set data 1
-      } elseif {[sta::pin_direction $pin] eq "output" && ![is_port_pin $pin]} {
-        set launch [sta::sta_to_db_inst [$pin instance]]
-        if {[is_flop $launch]} {
-          set data 1
-          lappend cells [get_full_name $pin]
-        } elseif {[[$launch getMaster] isBlock]} {
-          set data 1
-        }
-      }
-      continue
-    }
-    if {[sta::pin_direction $pin] ne "output" || [is_port_pin $pin]} continue
-    lappend cells [get_full_name $pin]
-  }
-  return $cells
-}
-proc hold_wns {} {
-  return [sta::format_time [sta::worst_slack_cmd min] 3]
-}
 set setup_target [eco_setting ECO_SETUP_TARGET 5]
 set setup_hold_guard [eco_setting ECO_SETUP_HOLD_GUARD 8]
 if {"setup" in $steps} {
@@ -629,9 +648,31 @@ set ::slowed [dict create]
 # One call: rounds at the given margins; flops 1 lets launching flip-flops be
 # slowed too. A round that takes setup below ECO_SETUP_FLOOR ps, and below
 # where the round began, is undone, and the call ends there.
+# Paths launched by a hardened block that ECO_BLOCK_MASTERS names keep
+# ECO_BLOCK_HOLD_MARGIN ps: flat timing at the top read hold at a tile's
+# output 1.5 ps worse than the tile's views did (run 024: -0.3 ps flat).
+set ::block_hold_margin [eco_setting ECO_BLOCK_HOLD_MARGIN 0]
+set ::block_hold_masters [eco_setting ECO_BLOCK_MASTERS ""]
+proc starts_at_block {pins} {
+  foreach pin $pins {
+    if {[is_port_pin $pin] && ![sta::is_clock_src $pin] && [sta::pin_direction $pin] eq "input"} {
+      return 0
+    }
+    if {[sta::pin_direction $pin] ne "output" || [is_port_pin $pin]} continue
+    # Past the launch clock's tree: the first flip-flop's, tile's or SRAM's output
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[is_flop $inst]} {
+      return 0
+    }
+    if {[[$inst getMaster] isBlock]} {
+      return [expr {[[$inst getMaster] getName] in $::block_hold_masters}]
+    }
+  }
+  return 0
+}
 proc hold_rounds {hold_margin port_hold_margin flops setup_guard} {
   global rounds block
-  set search_margin [expr {max($hold_margin, $port_hold_margin)}]
+  set search_margin [expr {max($hold_margin, $port_hold_margin, $::block_hold_margin)}]
   set ::slow_flops $flops
   for {set round 1} {$round <= $rounds} {incr round} {
     set wns_before [setup_wns]
@@ -646,6 +687,9 @@ proc hold_rounds {hold_margin port_hold_margin flops setup_guard} {
       }
       set slack [$end slack]
       set margin [expr {[is_port_pin [lindex $pins 0]] ? $port_hold_margin : $hold_margin}]
+      if {[starts_at_block $pins]} {
+        set margin [expr {max($margin, $::block_hold_margin)}]
+      }
       if {[sta::format_time $slack 3] >= $margin} continue
       # The data part only: the path's pins begin with the launch clock's
       # tree, whose cells sit in the capture clock of other paths. The data
@@ -779,4 +823,4 @@ set setup_after [setup_wns]
 if {$setup_after < 0 && $setup_after < $setup_before} {
   puts "eco: setup went from $setup_before to $setup_after ps"
 }
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_db [eco_setting ECO_OUTPUT $::env(RESULTS_DIR)/5_4_eco.odb]

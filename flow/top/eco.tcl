@@ -1,6 +1,6 @@
 # Fix-up of the routed top after detailed routing: every step of
 # flavour_eco.tcl, with the typical views of the SRAM and the tiles
-set ::env(ECO_TYPICAL_LIBS) "$::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $::env(TOP_TILE_VIEWS)/vsr_tile_typical.lib"
+source [file join [file dirname [info script]] eco_settings.tcl]
 set ::env(ECO_STEPS) "clock_slew port_skew slew setup hold"
 # Paths from a tile's output through one gate, and flip-flop to flip-flop
 # paths whose hold buffers are already R, need the gate or the launching
@@ -11,6 +11,10 @@ set ::env(ECO_SETUP_GUARD) 15
 # of the mean in this stage's own reading (whose mean sat about 9 ps above
 # sign-off's in run 020), against sign-off's 55.5 ps
 set ::env(ECO_PORT_SKEW_GUARD) 42
+# Paths launched by a tile keep 5 ps of hold: flat timing reads a tile's
+# output up to 1.5 ps worse than its views do (run 024)
+set ::env(ECO_BLOCK_MASTERS) vsr_tile
+set ::env(ECO_BLOCK_HOLD_MARGIN) 5
 source [file join [file dirname [info script]] ../common/flavour_eco.tcl]
 
 # The tile's abstract has obstructions over its whole outline on every
