@@ -518,7 +518,17 @@ foreach net [$block getNets] {
 }
 note "wires of $destroyed nets removed"
 detailed_route -output_drc $::env(REPORTS_DIR)/5_5_route_eco_drc.rpt -droute_end_iter 64 -verbose 1
-filler_placement $::env(FILL_CELLS)
+write_db $::env(RESULTS_DIR)/5_5_route_eco_routed.odb
+# Fillers in every flavour that the rows hold: the fix-up by flavour leaves R
+# cells, whose implant the platform's L and SL fillers do not continue
+# (DPL-0050, "No fillers found for RVTN", in the first try of this stage)
+set fillers $::env(FILL_CELLS)
+foreach cell $::env(FILL_CELLS) {
+  if {[regsub {_ASAP7_75t_L$} $cell {_ASAP7_75t_R} twin] && [$db findMaster $twin] ne "NULL"} {
+    lappend fillers $twin
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 close $log
