@@ -2,7 +2,7 @@ Top: a routed fix-up with new cells, and hold kept at the tiles' outputs
 ======================================================================
 
 Run 024's routed top (``5_3_fillcell``, commit ``8e675cc``) ran again from
-the fix-up after routing at the commit that records this run
+the fix-up after routing at commit ``35697dc``
 (``make top-route top-final TOP_CORES=12``). The tile is run 023's,
 rebuilt from its fix-up on: the edited ``flavour_eco.tcl`` gave the tile
 the same 793 swaps (sorted swap list md5 ``ce2007c2...``, as in runs 021
@@ -117,3 +117,82 @@ Against run 024 after its fix-up: setup from -4.0 to +8.0 ps, 5 slew
 misses at SS to none, register clock pins over 60 ps at TT from 3 to none,
 and the port registers' latest from +69.2 to +43.6 ps in this stage's
 reading.
+
+.. image:: 025-top-final.png
+
+The routed top (``make top-picture TOP_STAGE=6_final PICTURE_SIGNALS=1``).
+
+Sign-off
+--------
+
+The tile first: ``signoff run signoff/vsr_tile.toml --record -j 3`` on the
+rebuilt tile gave SIGNOFF PASS, 26 checks, with the figures of runs 021 to
+023 (setup +70.4 ps, hold +8.1 ps, 27.938 mW).
+
+``signoff run signoff/vsr.toml --record -j 12`` (signoff 1.6d) on the top,
+after the tile's run had ended::
+
+    SIGNOFF FAIL vsr (not signed off): 25 passed; failed: slack, clocks,
+      electrical; open: mutants
+
+Each of the three failed only on its row of ``signoff/pending``: "nothing
+fails under the pending row ...: remove the row". Their items all pass:
+
+- slack: setup +8.35 ps at SS in the functional mode (``elem_valid`` to
+  ``scoreboard.written[23]``; run 024: -1.7 ps at ``_51030_/ENA``); hold
+  +1.69 ps at FF (``result.entry_live[2][17]`` to ``[18]``'s scan input),
+  met at every corner in both modes.
+- electrical: no pin over its limit at any corner; worst slew
+  ``scan_out[43]`` 309.1 ps at SS against 320 ps (run 024: 5 pins over,
+  ``scan_out[29]`` 352.0 ps), worst capacitance 18.99 fF against 23.04 fF
+  (run 024: 23.34 fF).
+- clocks: clock slew at TT 54.3 ps at worst (``result.entry_live[0][22]``;
+  run 024: 72.8 ps on 3 pins); port skew 45.6 ps at SS
+  (``flags.rows[39][0]``, early; run 024: ``lane_enable[30]`` 64.7 ps
+  late) against 55.55 ps.
+
+Among the rest: drc (1,826 s, 360 of the 1,800 windows), lvs, routing, ir
+(VDD 1.955%, VSS 1.899%), levels and power (401.4 mW) pass. Mutants: 24 of
+30; the survivors again not tried ("the design is too large"); the row
+stays ``tool:``.
+
+The three rows were taken out of ``signoff/pending`` and the whole run
+repeated (``signoff run signoff/vsr.toml --record -j 12``, 35 minutes)::
+
+    SIGNOFF OPEN vsr (not signed off): 28 passed; open: mutants
+
+with the same figures: setup +8.35 ps, hold +1.69 ps, cell area
+8,045.8 um2, wire 776,620 um, power 401.4 mW (``runs/signoff.csv``); drc
+took 2,047 s. Mutants is the only open check, and its row in
+``signoff/pending`` starts with ``tool:``.
+
+Other checks
+------------
+
+``make flat-sta FLAT_STAGE=signoff`` (on the first sign-off run's netlists
+and parasitics): setup +2.9 ps at SS, +234.7 ps at FF; hold +19.2 ps at
+SS, -1.8 ps at FF in both modes; FAIL (run 024: -0.3 ps). The path::
+
+    slice[4].column/g_carry[1].carry_node.sum_value[17]/QN   399.0
+    slice[4].column/output394/Y (BUFx2)                      419.0
+    _38246_/Y (AND2x2_ASAP7_75t_R, fanout 3)                 437.2
+    result.entry_data[0][561]/D                              437.5
+    required (hold, with 10.7 ps of pessimism removed)       439.2
+
+The routed fix-up's step 5 put ``hold_eco_23`` ahead of the worst of the
+gate's three endpoints, ``[1][561]``, and ``[0][561]`` became the worst.
+Delaying at the tile's output pin instead, ahead of all its loads, is the
+next change; it needs another detailed route, which did not fit in this
+run.
+
+``make scan-shift-vsr``: all 61 chains (52,509 flip-flops, 90 to 932 long)
+shift on the routed netlist, PASS (263 s).
+
+``make check-targets``: every target passes but tile utilization (64.17%):
+channels at most 10.8 um, layers as before, IR drop 0.356% tile, 1.955%
+top, 2.311% in all, SLVT 0.71% (2,616 of 369,861 cells; top 848 of
+53,053), 98.14% of flip-flops behind clock gates, latency 27 cycles,
+carry loop 4 cycles.
+
+A CI rehearsal (``.ci/run`` in a fresh clone of ``cd2f42a``, empty
+``HOME``, ``TILE_CORES=3``) passed in 11 minutes 18 seconds.

@@ -16,14 +16,13 @@ which passes `signoff` whole.
 
 ## Targets and results
 
-The figures below come from run 024 (the top at commit `8e675cc`, from run
-023's placement; record in `runs/024-top-leaf-split.rst`, sign-off figures
+The figures below come from run 025 (the top at commit `35697dc`, from run
+024's routed top; record in `runs/025-top-route-eco.rst`, sign-off figures
 in `runs/signoff.csv`), run 023 (both levels rebuilt from an empty work
 area, the tile at `02a5184`; `runs/023-top-slew-limit.rst`) and earlier
 runs where named. The tile is routed and signed off. The top is routed to
-GDS; its whole sign-off run passes 25 checks and leaves setup on one
-endpoint (-1.7 ps), slew on five pins, capacitance on one, clock slew on
-three, port skew on one register and mutants open (see Status).
+GDS; its whole sign-off run passes every check but mutants, whose row in
+`signoff/pending` starts with `tool:` (see Status).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -31,19 +30,20 @@ three, port skew on one register and mutants open (see Status).
 | Lone scan (carry loop) | one chunk every 4 cycles | 4.00 cycles a chunk | bench |
 | Bank read to result bus | at most 40 cycles | 27 | bench |
 | Tile sign-off | `signoff` PASS | SIGNOFF PASS, setup +70.4 ps, hold +8.1 ps | runs 021 to 023 |
-| Top setup | met | -1.7 ps at SS in the functional mode on one endpoint, `elem_valid` into clock gate `_51030_`'s enable (miss, `signoff` slack); met at TT and FF and in the shift mode; run 023: -5.6 ps | run 024 |
-| Top hold | met | +1.1 ps, met at every corner in both modes | run 024 |
-| Top routing | routed to M7, sign-off | routed in detail on M2 to M7, 0 violations in the router; `signoff` routing, drc (360 of 1,800 windows) and lvs pass | run 024 |
-| Tile utilization | 58% | 58.0% placed, 64.17% routed (miss) | `make check-targets`, run 024 |
-| Channels between tiles and rows | at most 12 um | 10.368 and 10.8 um | `make check-targets`, run 024 |
-| Routing layers | tiles M1 to M6, top M7, M8 and M9 power | tile signals and supply up to M5; top signals up to M7, supply up to M9 | `make check-targets`, run 024 |
-| SLVT share | at most 32% of cells | 0.70% of both levels' 369,831 cells (tile 221 of 39,601, top 823 of 53,023) | `make check-targets`, run 024 |
-| Flip-flops behind clock gates | at least 90% | 98.14% of both levels' 52,509 flip-flops | `make check-targets`, run 024 |
-| Scan chains | at most 1,000 flip-flops, one clock | 6 of 859 or 860 a tile; top: all 61 chains (52,509 flip-flops, longest 932) shift on the routed netlist | `make scan-shift-tile` (run 022), `scan-shift-vsr` (run 024) |
+| Top setup | met | +8.4 ps at SS in the functional mode (`signoff` slack); run 024: -1.7 ps | run 025 |
+| Top hold | met | +1.7 ps, met at every corner in both modes | run 025 |
+| Top slew, capacitance, clock slew, port skew | `signoff` electrical and clocks | pass: worst slew 309.1 ps against 320 ps, clock slew 54.3 ps against 60 ps, port skew 45.6 ps against 55.55 ps | run 025 |
+| Top routing | routed to M7, sign-off | routed in detail on M2 to M7, 0 violations in the router; `signoff` routing, drc (360 of 1,800 windows) and lvs pass | run 025 |
+| Tile utilization | 58% | 58.0% placed, 64.17% routed (miss) | `make check-targets`, run 025 |
+| Channels between tiles and rows | at most 12 um | 10.368 and 10.8 um | `make check-targets`, run 025 |
+| Routing layers | tiles M1 to M6, top M7, M8 and M9 power | tile signals and supply up to M5; top signals up to M7, supply up to M9 | `make check-targets`, run 025 |
+| SLVT share | at most 32% of cells | 0.71% of both levels' 369,861 cells (tile 221 of 39,601, top 848 of 53,053) | `make check-targets`, run 025 |
+| Flip-flops behind clock gates | at least 90% | 98.14% of both levels' 52,509 flip-flops | `make check-targets`, run 025 |
+| Scan chains | at most 1,000 flip-flops, one clock | 6 of 859 or 860 a tile; top: all 61 chains (52,509 flip-flops, longest 932) shift on the routed netlist | `make scan-shift-tile` (run 022), `scan-shift-vsr` (run 025) |
 | Idle power | at most 15% of full load | 3.5% (0.97 of 28.01 mW, one tile) | `make power-tile`, run 013 |
 | Partial-load power | at most 40% of full load | 14.4% (4.04 mW) | `make power-tile`, run 013 |
 | One lane per tile | reported | 72.7% (20.36 mW) | `make power-tile`, run 013 |
-| Static IR drop | 1% tile, 2% top | 0.356% tile; top 1.955% (`signoff`, with the tiles' current); 2.311% in all | `make check-targets`, run 024 |
+| Static IR drop | 1% tile, 2% top | 0.356% tile; top 1.955% (`signoff`, with the tiles' current); 2.311% in all | `make check-targets`, run 025 |
 | Line and branch coverage | 90% | 100% and 99.0% top, 100% tile | `make test-coverage` |
 | Mutants | 26 of 30, 14 of 20 | 24 of 30 (miss, listed), 20 of 20 | `make test-mutants` |
 | Cells | about 222,000 | 8 x 35,727 + 33,797 = 319,613 synthesized | runs 013, 014 |
@@ -53,7 +53,7 @@ three, port skew on one register and mutants open (see Status).
 The RTL is frozen (see the specification, which lists the two changes made
 since, each with the report that called for it). The tile runs from RTL to
 GDS with `make tile-views`, and `signoff run signoff/vsr_tile.toml` passes
-whole (runs 013, 018, 021, 022 and 023, recorded in `runs/signoff.csv`).
+whole (runs 013, 018, 021, 022, 023 and 025, recorded in `runs/signoff.csv`).
 The top runs from RTL to GDS with `make top-final`. Run 023 rebuilt both
 levels from an empty work area; the tile came out as in runs 021 and 022,
 figure for figure. The top's flow (commit `0778f9e`) now sets a 320 ps
@@ -73,31 +73,34 @@ whole, 122.8 ps of clock slew), and global route's `repair_design` keeps a
 25% slew margin (run 023's worst slews were wires that global route's
 estimate put under the limit and routing made a third slower).
 
-The top's whole `signoff run signoff/vsr.toml` on run 024 (both modes, with
-the tile's own run ended) passes 25 checks, among them drc, lvs, routing,
-ir, levels, crossings, equiv, rtl and gatesim. These stay open, each in
-`signoff/pending` with its figure:
+Run 025 took run 024's routed top again from the fix-up after routing
+(commit `35697dc`). A new stage after the fix-up by flavour
+(`flow/top/route_eco.tcl`) mends what flavours cannot: it removed one
+buffer link from the late clock path of `registers.lane_enable[30]`, moved
+four far registers of two clock leaves to copies of their leaf buffer,
+put a buffer halfway along nine long single wires (`scan_out[29]` among
+them), took clock gate `_51030_` to the SL flavour, and added 20 delay
+buffers for hold; detailed route then routed the whole top again from the
+guides (54 minutes, 0 violations), and the fix-up by flavour ran again on
+the new parasitics.
 
-- Slack: setup -1.7 ps at SS on one endpoint, `elem_valid` into the enable
-  of clock gate `_51030_` (its data cells are SL already; the gate's clock
-  comes about 167 ps before the port's reference). Hold passes at every
-  corner.
-- Electrical: slew on 5 pins over 320 ps at SS (worst `scan_out[29]`,
-  352.0 ps), 1 at TT and 1 at FF; capacitance on one pin, 23.34 fF against
-  23.04 fF (run 023: 11 slew pins at SS, no capacitance miss).
-- Clocks: clock slew over 60 ps at TT on 3 of 11,269 clock pins (worst
-  72.8 ps; run 023: 15, worst 122.8 ps); port skew on
-  `registers.lane_enable[30]`, 64.7 ps after the mean at SS against
-  55.55 ps.
+The top's whole `signoff run signoff/vsr.toml` on run 025 (both modes, with
+the tile's own run of this build ended) passes every check but mutants,
+among them slack (setup +8.4 ps, hold +1.7 ps), electrical, clocks, drc,
+lvs, routing, ir, levels, crossings, equiv, rtl and gatesim. Its first
+whole run failed only on three rows of `signoff/pending` (slack, clocks,
+electrical) under which nothing failed any more; they were removed and the
+whole run repeated. Open:
+
 - Mutants: 24 of 30 over all modules (bar 26). The six survivors cannot be
   reached from the ports, and `signoff` did not try them for equivalence
-  ("the design is too large", again on runs 023 and 024), so the row in
+  ("the design is too large", again on runs 022 to 025), so the row in
   `signoff/pending` starts with `tool:`. Its reason gives the structural
   cause of each.
 
 Other items:
 
-- Static IR drop at the top is 1.955% against 2% (run 024).
+- Static IR drop at the top is 1.955% against 2% (run 025).
 - Tile utilization is 64.17% routed against 58%: the floorplan sizes the
   core at 58% of the scan netlist, and the tree and hold repair add 3,595
   cells.
@@ -105,13 +108,17 @@ Other items:
   specification and run 013); the top's bounding box grew to 594.432 um.
 - Cells: about 320,000 against the requirement's estimate of 222,000.
   `LANES` = 2 would come nearer but halves the throughput, so `LANES` stays 4.
-- Flat timing of run 024 with all eight copies of the tile, on both levels'
+- Flat timing of run 025 with all eight copies of the tile, on both levels'
   sign-off netlists and parasitics (`make flat-sta FLAT_STAGE=signoff`),
-  fails: setup +3.8 ps at SS; hold -0.3 ps at FF in both modes (run 023:
-  -1.5 ps), from tile 4's carry node into the top's result entries, which
-  the top with the tile's views times as met.
-- `make check-targets` on run 024 passes every target but tile utilization.
-- Power at the top: `signoff` gives 401.4 mW for run 024, counting each
+  fails: setup +2.9 ps at SS; hold -1.8 ps at FF in both modes (run 024:
+  -0.3 ps), from tile 4's `out_data[49]` through the top's AND2 `_38246_`
+  into `result.entry_data[0][561]`. The routed fix-up put a delay buffer
+  ahead of only the worst of that gate's three endpoints (`[1][561]`); the
+  top with the tile's views reads that output 9.8 ps better than flat
+  timing does. A buffer at the tile's output, ahead of all three, is the
+  next change.
+- `make check-targets` on run 025 passes every target but tile utilization.
+- Power at the top: `signoff` gives 401.4 mW for run 025, counting each
   tile with the 27.94 mW of its own run. Run 022's 176.5 mW was read while
   the tile's run, started alongside, had emptied its folder, so the tiles
   counted nothing (176.5 + 8 x 27.94 = 400.0 mW).
@@ -122,8 +129,16 @@ Other items:
   sign-off's in run 020, so its window of 42 ps stands for about 51 ps at
   sign-off; in runs 023 and 024 it left `lane_enable[30]` outside
   sign-off's window.
-  Flat timing reads hold up to 1.5 ps worse at the tile's output than the
-  top with the tile's views does.
+  Flat timing reads hold up to 9.8 ps worse at a tile's output than the
+  top with the tile's views does (run 025, tile 4's `out_data[49]`).
+  Two clock gates' clock pins read 124.0 and 111.2 ps of slew at TT
+  (`_50993_`, and `bank[6].storage.sram[1].ram.write_gate.cell`), each on
+  a leaf 118 to 158 um away; `signoff` judges registers' and macros' clock
+  pins, which pass, and the routed fix-up leaves clock gates' pins, since
+  moving one shifted its registers' clock by 30 ps.
+  `flow/top.mk` is among the settings of every top stage, so an edit of it
+  starts the top again from synthesis; in run 025 the unchanged stages'
+  databases were marked current by hand (see its record).
 
 ## Tools
 
