@@ -20,8 +20,8 @@
 #  4. setup: a clock gate whose enable misses ROUTE_ECO_SETUP_TARGET ps of
 #     setup slack at SS goes one flavour faster (the fix-up by flavour moves
 #     data cells only).
-#  5. hold at the tiles' outputs: the endpoint of the worst hold path through
-#     a tile output under ROUTE_ECO_BLOCK_HOLD ps gets a delay buffer;
+#  5. hold at the tiles' outputs: a tile output under ROUTE_ECO_BLOCK_HOLD ps
+#     gets a delay buffer at its pin, ahead of all its loads;
 #  6. hold after the edits: each endpoint under ROUTE_ECO_HOLD ps gets one.
 # New cells are legalized with every other cell locked, global route routes
 # the changed nets again incrementally, and detailed route routes the whole
@@ -413,12 +413,16 @@ foreach end [find_timing_paths -path_delay max -slack_max [expr {$setup_route * 
   }
 }
 
-# 5. Hold at the tiles' outputs: flat timing across the hierarchy read run
-# 024's one tile output under 13 ps of hold at the top (slice[4]'s
-# out_data[49], 9.5 ps) 9.8 ps worse, -0.3 ps. The endpoint of the worst hold
-# path through each tile output under ROUTE_ECO_BLOCK_HOLD ps gets a delay
-# buffer (ROUTE_ECO_HOLD_BUFFER) ahead of its pin.
+# 5. Hold at the tiles' outputs: flat timing across the hierarchy reads a
+# tile output's hold about 10 ps worse than the top does with the tile's
+# views (run 024: slice[4]'s out_data[49] at 9.5 ps at the top, -0.3 ps
+# flat). Each tile output under ROUTE_ECO_BLOCK_HOLD ps at the top gets a
+# delay buffer (ROUTE_ECO_HOLD_BUFFER) at its pin, driving all its loads.
+# Run 025 delayed only the worst endpoint behind that pin, and flat timing
+# then failed on the next one (-1.8 ps). A pin with less than
+# ROUTE_ECO_HOLD_SETUP_GUARD ps of setup slack keeps the endpoint buffer.
 set block_hold [eco_setting ROUTE_ECO_BLOCK_HOLD 13]
+set hold_setup_guard [eco_setting ROUTE_ECO_HOLD_SETUP_GUARD 40]
 set ::hold_buffer [eco_setting ROUTE_ECO_HOLD_BUFFER BUFx2_ASAP7_75t_R]
 set ::delayed [dict create]
 # A delay buffer ahead of an endpoint's pin
@@ -444,11 +448,38 @@ proc delay_endpoint {end_name why} {
   note "hold: [$buffer getName] ahead of $end_name ($why)"
   return 1
 }
+# A delay buffer after a driver's pin: the driver moves to a new net, so
+# the loads and any port keep theirs
+proc delay_driver {pin_name why} {
+  set iterm [find_iterm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    note "hold: $pin_name ($why) is not a cell's pin, left"
+    return 0
+  }
+  set net [$iterm getNet]
+  set buffer [new_cell $::hold_buffer [iterm_xy $iterm] hold_eco]
+  set new [new_net net_eco]
+  $iterm disconnect
+  $iterm connect $new
+  [$buffer findITerm A] connect $new
+  [$buffer findITerm Y] connect $net
+  touch $net
+  touch $new
+  note "hold: [$buffer getName] after $pin_name ($why), driving [llength [$net getITerms]] pins"
+  return 1
+}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == vsr_tile" *] -filter "direction == output"] {
   set slack [get_property $pin slack_min]
   if {$slack eq "" || $slack eq "INF" || $slack >= $block_hold} continue
+  set pin_name [get_full_name $pin]
+  set setup [get_property $pin slack_max]
+  set why "[format %.1f $slack] ps of hold and [format %.1f $setup] ps of setup at the top"
+  if {$setup >= $hold_setup_guard} {
+    delay_driver $pin_name $why
+    continue
+  }
   foreach end [find_timing_paths -path_delay min -through $pin -group_path_count 1 -endpoint_path_count 1] {
-    delay_endpoint [get_full_name [$end pin]] "[get_full_name $pin], [format %.1f $slack] ps at the top"
+    delay_endpoint [get_full_name [$end pin]] "$pin_name, $why"
   }
 }
 
@@ -459,7 +490,6 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == vsr_tile" *] -
 # ROUTE_ECO_HOLD_SETUP_GUARD ps of setup slack, gets a delay buffer. The fix-up
 # by flavour then repairs hold on the routed result.
 set hold_route [eco_setting ROUTE_ECO_HOLD 0]
-set hold_setup_guard [eco_setting ROUTE_ECO_HOLD_SETUP_GUARD 40]
 set ends {}
 foreach end [find_timing_paths -path_delay min -slack_max $hold_route -group_path_count 1000 -endpoint_path_count 1] {
   lappend ends [list [get_full_name [$end pin]] [sta::format_time [$end slack] 3]]
