@@ -28,3 +28,4 @@ run,level,stage,state,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 024,vsr,6_final,commit 8e675cc from run 023's placement (leaves split by spread; 25% slew margin at global route); whole signoff: 25 pass (drc lvs routing ir levels among them); hold met; setup -1.7 ps on one clock gate enable; slew 5 pins; one capacitance pin; clock slew 3 pins; port skew on one register; mutants open,-1.7,-1.7,1.1,0,0,8042.8,53023,024-top-leaf-split.rst
 025,vsr_tile,6_final,commit 35697dc from run 023's routed tile (fix-up by flavour again with the edited script: the same 793 swaps and views); signoff PASS,70.4,0.0,8.1,0,0,5298.2,39601,025-top-route-eco.rst
 025,vsr,6_final,commit 35697dc from run 024's routed top (routed fix-up with 31 new cells; whole top routed again; fix-up by flavour again); whole signoff: every check but mutants passes (slack electrical clocks drc lvs routing ir levels among them); flat hold -1.8 ps,8.4,0.0,1.7,0,0,8045.8,53053,025-top-route-eco.rst
+026,vsr,6_final,commit e0f628a from run 024's routed top and run 025's first fix-up (delay buffer at the tile output pin; whole top routed again; fix-up by flavour again); whole signoff: every check but mutants passes; flat timing passes (hold +1.7 ps),9.1,0.0,1.7,0,0,8045.8,53053,026-top-tile-output-hold.rst

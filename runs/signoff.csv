@@ -10,14 +10,14 @@ vsr,core_area_um2,175265
 vsr,die_area_um2,177188
 vsr,excepted_endpoints,552
 vsr,exceptions,8
-vsr,hold_slack_ns,0.001692
+vsr,hold_slack_ns,0.001657
 vsr,max_delays_ns,11.111
 vsr,period_ns,1.111
-vsr,power_mw,401.393
-vsr,setup_slack_ns,0.00835
+vsr,power_mw,401.395
+vsr,setup_slack_ns,0.009146
 vsr,synth_cells,33773
 vsr,timed_endpoints,57140
-vsr,wire_length_um,776620
+vsr,wire_length_um,776637
 vsr_tile,bench_cycles,1497
 vsr_tile,bench_elements_per_cycle,32
 vsr_tile,bench_latency_cycles,27

@@ -16,9 +16,10 @@ which passes `signoff` whole.
 
 ## Targets and results
 
-The figures below come from run 025 (the top at commit `35697dc`, from run
-024's routed top; record in `runs/025-top-route-eco.rst`, sign-off figures
-in `runs/signoff.csv`), run 023 (both levels rebuilt from an empty work
+The figures below come from run 026 (the top at commit `e0f628a`, from run
+024's routed top and run 025's first fix-up; record in
+`runs/026-top-tile-output-hold.rst`, sign-off figures in
+`runs/signoff.csv`), run 025 (`runs/025-top-route-eco.rst`), run 023 (both levels rebuilt from an empty work
 area, the tile at `02a5184`; `runs/023-top-slew-limit.rst`) and earlier
 runs where named. The tile is routed and signed off. The top is routed to
 GDS; its whole sign-off run passes every check but mutants, whose row in
@@ -30,20 +31,21 @@ GDS; its whole sign-off run passes every check but mutants, whose row in
 | Lone scan (carry loop) | one chunk every 4 cycles | 4.00 cycles a chunk | bench |
 | Bank read to result bus | at most 40 cycles | 27 | bench |
 | Tile sign-off | `signoff` PASS | SIGNOFF PASS, setup +70.4 ps, hold +8.1 ps | runs 021 to 023 |
-| Top setup | met | +8.4 ps at SS in the functional mode (`signoff` slack); run 024: -1.7 ps | run 025 |
-| Top hold | met | +1.7 ps, met at every corner in both modes | run 025 |
-| Top slew, capacitance, clock slew, port skew | `signoff` electrical and clocks | pass: worst slew 309.1 ps against 320 ps, clock slew 54.3 ps against 60 ps, port skew 45.6 ps against 55.55 ps | run 025 |
-| Top routing | routed to M7, sign-off | routed in detail on M2 to M7, 0 violations in the router; `signoff` routing, drc (360 of 1,800 windows) and lvs pass | run 025 |
-| Tile utilization | 58% | 58.0% placed, 64.17% routed (miss) | `make check-targets`, run 025 |
-| Channels between tiles and rows | at most 12 um | 10.368 and 10.8 um | `make check-targets`, run 025 |
-| Routing layers | tiles M1 to M6, top M7, M8 and M9 power | tile signals and supply up to M5; top signals up to M7, supply up to M9 | `make check-targets`, run 025 |
-| SLVT share | at most 32% of cells | 0.71% of both levels' 369,861 cells (tile 221 of 39,601, top 848 of 53,053) | `make check-targets`, run 025 |
-| Flip-flops behind clock gates | at least 90% | 98.14% of both levels' 52,509 flip-flops | `make check-targets`, run 025 |
-| Scan chains | at most 1,000 flip-flops, one clock | 6 of 859 or 860 a tile; top: all 61 chains (52,509 flip-flops, longest 932) shift on the routed netlist | `make scan-shift-tile` (run 022), `scan-shift-vsr` (run 025) |
+| Top setup | met | +9.1 ps at SS in the functional mode (`signoff` slack); run 025: +8.4 ps | run 026 |
+| Top hold | met | +1.7 ps, met at every corner in both modes | run 026 |
+| Flat timing across the hierarchy | met | setup +2.9 ps at SS, hold +1.7 ps at FF, both modes (`make flat-sta FLAT_STAGE=signoff`); run 025: hold -1.8 ps | run 026 |
+| Top slew, capacitance, clock slew, port skew | `signoff` electrical and clocks | pass: worst slew 309.0 ps against 320 ps, clock slew 54.6 ps against 60 ps, port skew 52.3 ps at FF against 55.55 ps | run 026 |
+| Top routing | routed to M7, sign-off | routed in detail on M2 to M7, 0 violations in the router; `signoff` routing, drc and lvs pass | run 026 |
+| Tile utilization | 58% | 58.0% placed, 64.17% routed (miss) | `make check-targets`, run 026 |
+| Channels between tiles and rows | at most 12 um | 10.368 and 10.8 um | `make check-targets`, run 026 |
+| Routing layers | tiles M1 to M6, top M7, M8 and M9 power | tile signals and supply up to M5; top signals up to M7, supply up to M9 | `make check-targets`, run 026 |
+| SLVT share | at most 32% of cells | 0.71% of both levels' 369,861 cells (tile 221 of 39,601, top 843 of 53,053) | `make check-targets`, run 026 |
+| Flip-flops behind clock gates | at least 90% | 98.14% of both levels' 52,509 flip-flops | `make check-targets`, run 026 |
+| Scan chains | at most 1,000 flip-flops, one clock | 6 of 859 or 860 a tile; top: all 61 chains (52,509 flip-flops, longest 932) shift on the routed netlist | `make scan-shift-tile` (run 022), `scan-shift-vsr` (run 026) |
 | Idle power | at most 15% of full load | 3.5% (0.97 of 28.01 mW, one tile) | `make power-tile`, run 013 |
 | Partial-load power | at most 40% of full load | 14.4% (4.04 mW) | `make power-tile`, run 013 |
 | One lane per tile | reported | 72.7% (20.36 mW) | `make power-tile`, run 013 |
-| Static IR drop | 1% tile, 2% top | 0.356% tile; top 1.955% (`signoff`, with the tiles' current); 2.311% in all | `make check-targets`, run 025 |
+| Static IR drop | 1% tile, 2% top | 0.356% tile; top 1.955% (`signoff`, with the tiles' current); 2.311% in all | `make check-targets`, run 026 |
 | Line and branch coverage | 90% | 100% and 99.0% top, 100% tile | `make test-coverage` |
 | Mutants | 26 of 30, 14 of 20 | 24 of 30 (miss, listed), 20 of 20 | `make test-mutants` |
 | Cells | about 222,000 | 8 x 35,727 + 33,797 = 319,613 synthesized | runs 013, 014 |
@@ -84,23 +86,26 @@ buffers for hold; detailed route then routed the whole top again from the
 guides (54 minutes, 0 violations), and the fix-up by flavour ran again on
 the new parasitics.
 
-The top's whole `signoff run signoff/vsr.toml` on run 025 (both modes, with
-the tile's own run of this build ended) passes every check but mutants,
-among them slack (setup +8.4 ps, hold +1.7 ps), electrical, clocks, drc,
-lvs, routing, ir, levels, crossings, equiv, rtl and gatesim. Its first
-whole run failed only on three rows of `signoff/pending` (slack, clocks,
-electrical) under which nothing failed any more; they were removed and the
-whole run repeated. Open:
+Run 026 took the same routed top again from the routed fix-up (commit
+`e0f628a`). The fix-up's hold step for a tile output now puts the delay
+buffer at the tile's output pin, ahead of every load, where run 025 had
+delayed the worst endpoint alone and flat timing then failed on the next
+one (-1.8 ps at FF). Flat timing now passes in both modes.
+
+The top's whole `signoff run signoff/vsr.toml` on run 026 (both modes, with
+the tile's sign-off of run 025 in place) passes every check but mutants,
+among them slack (setup +9.1 ps, hold +1.7 ps), electrical, clocks, drc,
+lvs, routing, ir, levels, crossings, equiv, rtl and gatesim. Open:
 
 - Mutants: 24 of 30 over all modules (bar 26). The six survivors cannot be
   reached from the ports, and `signoff` did not try them for equivalence
-  ("the design is too large", again on runs 022 to 025), so the row in
+  ("the design is too large", again on runs 022 to 026), so the row in
   `signoff/pending` starts with `tool:`. Its reason gives the structural
   cause of each.
 
 Other items:
 
-- Static IR drop at the top is 1.955% against 2% (run 025).
+- Static IR drop at the top is 1.955% against 2% (runs 025 and 026).
 - Tile utilization is 64.17% routed against 58%: the floorplan sizes the
   core at 58% of the scan netlist, and the tree and hold repair add 3,595
   cells.
@@ -108,17 +113,15 @@ Other items:
   specification and run 013); the top's bounding box grew to 594.432 um.
 - Cells: about 320,000 against the requirement's estimate of 222,000.
   `LANES` = 2 would come nearer but halves the throughput, so `LANES` stays 4.
-- Flat timing of run 025 with all eight copies of the tile, on both levels'
+- Flat timing of run 026 with all eight copies of the tile, on both levels'
   sign-off netlists and parasitics (`make flat-sta FLAT_STAGE=signoff`),
-  fails: setup +2.9 ps at SS; hold -1.8 ps at FF in both modes (run 024:
-  -0.3 ps), from tile 4's `out_data[49]` through the top's AND2 `_38246_`
-  into `result.entry_data[0][561]`. The routed fix-up put a delay buffer
-  ahead of only the worst of that gate's three endpoints (`[1][561]`); the
-  top with the tile's views reads that output 9.8 ps better than flat
-  timing does. A buffer at the tile's output, ahead of all three, is the
-  next change.
-- `make check-targets` on run 025 passes every target but tile utilization.
-- Power at the top: `signoff` gives 401.4 mW for run 025, counting each
+  passes: setup +2.9 ps at SS, hold +1.7 ps at FF in both modes, on the
+  top's own worst paths. Run 025 failed hold by 1.8 ps behind tile 4's
+  `out_data[49]`.
+- `make check-targets` on run 026 passes every target but tile utilization.
+- Port skew at FF is 52.3 ps against 55.55 ps (run 026; run 025 read
+  52.5 ps, of which this file had given only the SS figure, 45.6 ps).
+- Power at the top: `signoff` gives 401.4 mW for runs 025 and 026, counting each
   tile with the 27.94 mW of its own run. Run 022's 176.5 mW was read while
   the tile's run, started alongside, had emptied its folder, so the tiles
   counted nothing (176.5 + 8 x 27.94 = 400.0 mW).
@@ -130,7 +133,9 @@ Other items:
   sign-off; in runs 023 and 024 it left `lane_enable[30]` outside
   sign-off's window.
   Flat timing reads hold up to 9.8 ps worse at a tile's output than the
-  top with the tile's views does (run 025, tile 4's `out_data[49]`).
+  top with the tile's views does (run 025, tile 4's `out_data[49]`); the
+  routed fix-up covers it with a 13 ps margin at the top, which a new
+  floorplan has to confirm by flat timing again.
   Two clock gates' clock pins read 124.0 and 111.2 ps of slew at TT
   (`_50993_`, and `bank[6].storage.sram[1].ram.write_gate.cell`), each on
   a leaf 118 to 158 um away; `signoff` judges registers' and macros' clock
