@@ -129,6 +129,9 @@ routed netlist, PASS (299 s). ``make check-targets``: every target passes
 but tile utilization (64.17%, the tile being run 025's); SLVT 0.71% (top
 843 of 53,053 cells), IR drop 2.311% in all, channels at most 10.8 um.
 
+A CI rehearsal (``.ci/run`` in a fresh clone of ``080fc11``, empty
+``HOME``, ``TILE_CORES=3``) passed in 10 minutes 11 seconds.
+
 .. image:: 026-top-final.png
 
 The routed top (``make top-picture TOP_STAGE=6_final PICTURE_SIGNALS=1``).
