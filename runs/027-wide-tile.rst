@@ -107,15 +107,34 @@ Sign-off
 --------
 
 The tile's whole run passed (above). The top's whole run
-(``signoff run signoff/vsr.toml -j 14``) was started on the final database;
-the fix-up's own reading already shows setup 17.6 ps short, so the top is
-not expected to sign off in this trial.
+(``signoff run signoff/vsr.toml -j 14``, signoff 1.6d) on the trial's
+final database::
+
+    SIGNOFF FAIL vsr (not signed off): 24 passed; failed: crossings,
+      slack, clocks, electrical, record; open: mutants
+
+- slack: setup -17.8 ps at SS, ``elem_valid`` to ``_50998_/ENA``, 2
+  endpoints; hold met.
+- clocks: clock slew 94.0 ps at TT on 5 register clock pins
+  (``result.entry_data[1][823]`` at worst; limit 60 ps).
+- electrical: one pin over the slew limit at SS, ``scan_out[44]``
+  323.9 ps against 320 ps.
+- crossings: the top's scan chains, stitched by location on the new
+  floorplan, make ``registers.acknowledge_sync.first`` feed more than the
+  second stage, which the synchroniser rule forbids. The stitching has to
+  skip that register's scan output, as it does on the narrow top.
+- record: die, core, wire and setup differ from the recorded narrow top,
+  as expected for a new floorplan.
+- drc, lvs, routing, ir, power and levels pass; mutants as before.
+
+Flat timing and scan shift were not run on the trial.
 
 What is next
 ------------
 
-Placing the enable logic of the clock gates fed by ``elem_valid`` near the
-port and its gates (a region for ``_37177_`` and its buffers, or a move
+The AND3 ``_37177_`` combines ``elem_valid`` with two feeder signals
+(``feeder.current_lanes[31]`` among them) whose logic the placer put in
+the hub's strip. Placing that enable logic near the port and its gates (a region for ``_37177_`` and its buffers, or a move
 and a new route of those cells in the routed fix-up) is the next change;
 then the whole top again from placement.
 

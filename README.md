@@ -110,9 +110,10 @@ Other items:
   core at 58% of the scan netlist, and the tree and hold repair add 3,595
   cells. A trial with a wider tile (run 027, `runs/027-wide-tile.patch`,
   92.016 um in place of 87.696 um) gave 55.22% placed and 60.80% routed,
-  and the tile signed off; the wider top then missed setup by 17.6 ps at
-  two clock gates fed from `elem_valid` in the fix-up's reading, so the
-  change is not in the flow.
+  and the tile signed off; the wider top then failed its sign-off (setup
+  -17.8 ps at two clock gates fed from `elem_valid`, clock slew, one slew
+  pin and a scan chain through a synchroniser), so the change is not in
+  the flow.
 - The lane-enable change cost 4.9% of the tile's synthesized area (see the
   specification and run 013); the top's bounding box grew to 594.432 um.
 - Cells: about 320,000 against the requirement's estimate of 222,000.
