@@ -119,10 +119,10 @@ final database::
   (``result.entry_data[1][823]`` at worst; limit 60 ps).
 - electrical: one pin over the slew limit at SS, ``scan_out[44]``
   323.9 ps against 320 ps.
-- crossings: the top's scan chains, stitched by location on the new
-  floorplan, make ``registers.acknowledge_sync.first`` feed more than the
-  second stage, which the synchroniser rule forbids. The stitching has to
-  skip that register's scan output, as it does on the narrow top.
+- crossings: ``registers.acknowledge_sync.first``, the first stage of a
+  synchroniser, feeds more than its second stage. The narrow top passes
+  this check, so the likeliest cause is the scan stitching by location on
+  the new floorplan; the trial's netlist was not examined further.
 - record: die, core, wire and setup differ from the recorded narrow top,
   as expected for a new floorplan.
 - drc, lvs, routing, ir, power and levels pass; mutants as before.

@@ -112,7 +112,7 @@ Other items:
   92.016 um in place of 87.696 um) gave 55.22% placed and 60.80% routed,
   and the tile signed off; the wider top then failed its sign-off (setup
   -17.8 ps at two clock gates fed from `elem_valid`, clock slew, one slew
-  pin and a scan chain through a synchroniser), so the change is not in
+  pin and a crossings miss at a synchroniser), so the change is not in
   the flow.
 - The lane-enable change cost 4.9% of the tile's synthesized area (see the
   specification and run 013); the top's bounding box grew to 594.432 um.
