@@ -23,7 +23,9 @@
 #     its clock through a delay buffer where its registers' paths allow;
 #  5. hold at the tiles' outputs: a tile output under ROUTE_ECO_BLOCK_HOLD ps
 #     gets a delay buffer at its pin, ahead of all its loads;
-#  6. hold after the edits: each endpoint under ROUTE_ECO_HOLD ps gets one.
+#  6. hold after the edits: each endpoint under ROUTE_ECO_HOLD ps gets one,
+#     and each endpoint of a path from an input port under
+#     ROUTE_ECO_PORT_HOLD ps (6b).
 # New cells are legalized with every other cell locked, global route routes
 # the changed nets again incrementally, and detailed route routes the whole
 # top again from the guides (see below). Fillers go back last; the fix-up by
@@ -591,6 +593,39 @@ foreach item $ends {
   }
   delay_endpoint $end_name "[format %.1f $slack] ps of hold after the edits"
 }
+
+# 6b. Hold from the input ports. Flat timing across the hierarchy counts the
+# port budgets from the mean clock arrival of every register, the tiles'
+# included; at FF in run 028 that mean lay 5.6 ps before the top's own, and
+# cmd_valid into sequencer.command_pending read -3.1 ps flat against +2.5 ps
+# at the top. Its data cells were already of the R flavour, so the fix-up by
+# flavour had none to slow. Each endpoint of a path from an input port (the
+# clocks and the scan enable left out) under ROUTE_ECO_PORT_HOLD ps of hold at
+# any corner, with ROUTE_ECO_HOLD_SETUP_GUARD ps of setup slack, gets a delay
+# buffer.
+set port_hold_route [eco_setting ROUTE_ECO_PORT_HOLD 12]
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] eq "scan_en"} continue
+  lappend inputs $port
+}
+set ends {}
+foreach end [find_timing_paths -from $inputs -path_delay min -slack_max $port_hold_route \
+    -group_path_count 1000 -endpoint_path_count 1] {
+  lappend ends [list [get_full_name [$end pin]] [sta::format_time [$end slack] 3]]
+}
+set port_delayed 0
+foreach item $ends {
+  lassign $item end_name slack
+  set setup [get_property [get_pins $end_name] slack_max]
+  if {$setup < $hold_setup_guard} {
+    note "hold: $end_name ([format %.1f $slack] ps from a port) has [format %.1f $setup] ps of setup slack, left"
+    continue
+  }
+  incr port_delayed [delay_endpoint $end_name "[format %.1f $slack] ps of hold from a port,\
+    [format %.1f $setup] ps of setup"]
+}
+note "hold: [llength $ends] endpoints from input ports under $port_hold_route ps, $port_delayed delayed"
 
 eco_report "after the routed fix-up's edits (wires of changed nets not yet counted)"
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
