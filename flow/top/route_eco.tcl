@@ -602,8 +602,10 @@ foreach item $ends {
 # flavour had none to slow. Each endpoint of a path from an input port (the
 # clocks and the scan enable left out) under ROUTE_ECO_PORT_HOLD ps of hold at
 # any corner, with ROUTE_ECO_HOLD_SETUP_GUARD ps of setup slack, gets a delay
-# buffer.
-set port_hold_route [eco_setting ROUTE_ECO_PORT_HOLD 12]
+# buffer. This reading comes before the new wires: res_ready into
+# result.head_lane[30] read over 12 ps here and 3.7 ps at sign-off (its data
+# cells all R), hence 20 ps.
+set port_hold_route [eco_setting ROUTE_ECO_PORT_HOLD 20]
 set inputs {}
 foreach port [all_inputs -no_clocks] {
   if {[get_name $port] eq "scan_en"} continue
