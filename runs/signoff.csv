@@ -5,19 +5,19 @@ vsr,bench_latency_cycles,27
 vsr,bench_lone_cycles_per_chunk,4
 vsr,bench_window_from_ns,267.4
 vsr,bench_window_to_ns,836.8
-vsr,cell_area_um2,8222.17
+vsr,cell_area_um2,8241.2
 vsr,core_area_um2,182935
 vsr,die_area_um2,184915
 vsr,excepted_endpoints,552
 vsr,exceptions,8
-vsr,hold_slack_ns,0.002462
+vsr,hold_slack_ns,0.003621
 vsr,max_delays_ns,11.111
 vsr,period_ns,1.111
-vsr,power_mw,400.968
-vsr,setup_slack_ns,0.005111
+vsr,power_mw,401.068
+vsr,setup_slack_ns,0.009765
 vsr,synth_cells,33773
 vsr,timed_endpoints,57140
-vsr,wire_length_um,794299
+vsr,wire_length_um,795964
 vsr_tile,bench_cycles,1497
 vsr_tile,bench_elements_per_cycle,32
 vsr_tile,bench_latency_cycles,27

@@ -16,15 +16,16 @@ which passes `signoff` whole.
 
 ## Targets and results
 
-The figures below come from run 028 (the top from synthesis at commit
-`5d26292`, with run 027's wider tile; record in `runs/028-wide-top.rst`,
-sign-off figures in `runs/signoff.csv`), run 027 (the tile, from commit
+The figures below come from run 029 (the top at commit `8083627`, from
+run 028's databases again from the routed fix-up; record in
+`runs/029-port-hold.rst`, sign-off figures in `runs/signoff.csv`), run 028
+(the top from synthesis at commit `5d26292`, with run 027's wider tile;
+`runs/028-wide-top.rst`), run 027 (the tile, from commit
 `e0f628a` with the floorplan change that `f84f362` put in the flow;
 `runs/027-wide-tile.rst`) and earlier runs where named. The tile is routed
 and signed off. The top is routed to GDS; its whole sign-off run passes
 every check but mutants, whose row in `signoff/pending` starts with
-`tool:`. Flat timing across the hierarchy misses hold by 3.1 ps at FF
-(see Status).
+`tool:`. Flat timing across the hierarchy passes in both modes.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -32,21 +33,21 @@ every check but mutants, whose row in `signoff/pending` starts with
 | Lone scan (carry loop) | one chunk every 4 cycles | 4.00 cycles a chunk | bench |
 | Bank read to result bus | at most 40 cycles | 27 | bench |
 | Tile sign-off | `signoff` PASS | SIGNOFF PASS, setup +72.6 ps, hold +8.6 ps | run 027 |
-| Top setup | met | +5.1 ps at SS in the functional mode (`signoff` slack) | run 028 |
-| Top hold | met | +2.5 ps, met at every corner in both modes | run 028 |
-| Flat timing across the hierarchy | met | setup +8.7 ps at SS; hold -3.1 ps at FF in the functional mode (miss, listed), +3.5 ps in shift mode (`make flat-sta FLAT_STAGE=signoff`) | run 028 |
-| Top slew, capacitance, clock slew, port skew | `signoff` electrical and clocks | pass: worst slew 278.2 ps against 320 ps, clock slew 58.7 ps against 60 ps, port skew 44.3 ps at SS and 41.7 ps at FF against 55.55 ps | run 028 |
-| Top routing | routed to M7, sign-off | routed in detail on M2 to M7, 0 violations in the router; `signoff` routing, drc and lvs pass | run 028 |
-| Tile utilization | 58% | 55.22% placed, 60.80% routed (within 4 points) | `make check-targets`, run 028 |
-| Channels between tiles and rows | at most 12 um | 10.368 and 10.8 um | `make check-targets`, run 028 |
-| Routing layers | tiles M1 to M6, top M7, M8 and M9 power | tile signals and supply up to M5; top signals up to M7, supply up to M9 | `make check-targets`, run 028 |
-| SLVT share | at most 32% of cells | 0.69% of both levels' 369,407 cells | `make check-targets`, run 028 |
-| Flip-flops behind clock gates | at least 90% | 98.14% of both levels' 52,509 flip-flops | `make check-targets`, run 028 |
-| Scan chains | at most 1,000 flip-flops, one clock | 6 a tile; top: all 61 chains (52,509 flip-flops, longest 932) shift on the routed netlist | `make scan-shift-tile`, `scan-shift-vsr` (run 028) |
+| Top setup | met | +9.8 ps at SS in the functional mode (`signoff` slack) | run 029 |
+| Top hold | met | +3.6 ps, met at every corner in both modes | run 029 |
+| Flat timing across the hierarchy | met | setup +10.5 ps at SS; hold +2.3 ps at FF in the functional mode, +3.6 ps in shift mode (`make flat-sta FLAT_STAGE=signoff`) | run 029 |
+| Top slew, capacitance, clock slew, port skew | `signoff` electrical and clocks | pass: worst slew 292.1 ps against 320 ps, clock slew 58.7 ps against 60 ps, port skew 45.1 ps at SS and 41.9 ps at FF against 55.55 ps | run 029 |
+| Top routing | routed to M7, sign-off | routed in detail on M2 to M7, 0 violations in the router; `signoff` routing, drc and lvs pass | run 029 |
+| Tile utilization | 58% | 55.22% placed, 60.80% routed (within 4 points) | `make check-targets`, run 029 |
+| Channels between tiles and rows | at most 12 um | 10.368 and 10.8 um | `make check-targets`, run 029 |
+| Routing layers | tiles M1 to M6, top M7, M8 and M9 power | tile signals and supply up to M5; top signals up to M7, supply up to M9 | `make check-targets`, run 029 |
+| SLVT share | at most 32% of cells | 0.69% of both levels' 369,668 cells | `make check-targets`, run 029 |
+| Flip-flops behind clock gates | at least 90% | 98.14% of both levels' 52,509 flip-flops | `make check-targets`, run 029 |
+| Scan chains | at most 1,000 flip-flops, one clock | 6 a tile; top: all 61 chains (52,509 flip-flops, longest 932) shift on the routed netlist | `make scan-shift-tile` (run 028), `scan-shift-vsr` (run 029) |
 | Idle power | at most 15% of full load | 3.5% (0.965 of 27.84 mW, one tile) | `make power-tile`, run 028 |
 | Partial-load power | at most 40% of full load | 14.4% (4.00 mW) | `make power-tile`, run 028 |
 | One lane per tile | reported | 72.7% (20.23 mW) | `make power-tile`, run 028 |
-| Static IR drop | 1% tile, 2% top | 0.361% tile; top 1.954% (`signoff`, with the tiles' current); 2.315% in all | `make check-targets`, run 028 |
+| Static IR drop | 1% tile, 2% top | 0.361% tile; top 1.954% (`signoff`, with the tiles' current); 2.315% in all | `make check-targets`, run 029 |
 | Line and branch coverage | 90% | 100% and 99.0% top, 100% tile | `make test-coverage` |
 | Mutants | 26 of 30, 14 of 20 | 24 of 30 (miss, listed), 20 of 20 | `make test-mutants` |
 | Cells | about 222,000 | 8 x 35,727 + 33,797 = 319,613 synthesized | runs 013, 014 |
@@ -109,36 +110,46 @@ together in a scan chain; and the routed fix-up moves slow clock pins in
 clusters. The tile was not run again for the scan change (it has no
 synchroniser); its keys were stamped by hand (see run 028's record).
 
-The top's whole `signoff run signoff/vsr.toml` on run 028 (both modes, with
+Run 029 took run 028's top again from the routed fix-up (commit
+`8083627`) for flat timing, which had missed hold by 3.1 ps at FF on
+`cmd_valid` into `sequencer.command_pending`: flat timing counts port
+budgets from the mean clock arrival of every register, the tiles'
+included, 5.6 ps before the top's own at FF, and that path's data cells
+were already of the R flavour, so the fix-up by flavour had none to slow.
+The routed fix-up now puts a delay buffer ahead of each endpoint of an
+input-port path under 20 ps of hold that has 40 ps of setup slack (261 in
+this run); the whole top was routed again (62 minutes, 0 violations).
+
+The top's whole `signoff run signoff/vsr.toml` on run 029 (both modes, with
 the tile's sign-off of run 027 in place) passes every check but mutants,
-among them slack (setup +5.1 ps, hold +2.5 ps), electrical, clocks, drc,
+among them slack (setup +9.8 ps, hold +3.6 ps), electrical, clocks, drc,
 lvs, routing, ir, levels, crossings, equiv, rtl and gatesim. Open:
 
 - Mutants: 24 of 30 over all modules (bar 26). The six survivors cannot be
   reached from the ports, and `signoff` did not try them for equivalence
-  ("the design is too large", again on runs 022 to 028), so the row in
+  ("the design is too large", again on runs 022 to 029), so the row in
   `signoff/pending` starts with `tool:`. Its reason gives the structural
   cause of each.
 
 Other items:
 
-- Flat timing misses hold by 3.1 ps at FF in the functional mode (run 028,
-  2 endpoints): `cmd_valid` into `sequencer.command_pending`, a path that
-  the top's sign-off reads at +2.5 ps. The flat run's port budget counts
-  from a register of tile 6 at 387.4 ps (signoff's mean clock arrival over
-  every `clk` register, the tiles' included), the top's sign-off from its
-  port registers' mean, 422.4 ps. It is listed in `signoff/pending`
-  (`flat_sta`) and not mended. Setup (+8.7 ps) and shift mode pass.
-- Static IR drop at the top is 1.954% against 2% (run 028).
+- Flat timing passes in both modes at SS and FF (run 029); its worst hold
+  is +2.3 ps at FF, `res_ready` into `result.label_select_replica[0]`,
+  which the top's sign-off reads at +9.5 ps: the flat run's port budget
+  counts from the mean clock arrival over every `clk` register, the
+  tiles' included, which lies earlier than the top's own. The margin is
+  thin; the routed fix-up read that path above its 20 ps margin before the
+  new wires and left it.
+- Static IR drop at the top is 1.954% against 2% (run 029).
 - The lane-enable change cost 4.9% of the tile's synthesized area (see the
   specification and run 013); with the wider tile the top's bounding box
   is 620.352 x 298.080 um.
 - Cells: about 320,000 against the requirement's estimate of 222,000.
   `LANES` = 2 would come nearer but halves the throughput, so `LANES` stays 4.
-- `make check-targets` on run 028 passes every target, tile utilization
+- `make check-targets` on run 029 passes every target, tile utilization
   among them.
-- Port skew is 44.3 ps at SS and 41.7 ps at FF against 55.55 ps (run 028).
-- Power at the top: `signoff` gives 401.0 mW for run 028, counting each
+- Port skew is 45.1 ps at SS and 41.9 ps at FF against 55.55 ps (run 029).
+- Power at the top: `signoff` gives 401.1 mW for run 029, counting each
   tile with the 27.78 mW of its own run (run 027). Run 022's 176.5 mW was read while
   the tile's run, started alongside, had emptied its folder, so the tiles
   counted nothing (176.5 + 8 x 27.94 = 400.0 mW).
@@ -153,7 +164,7 @@ Other items:
   top with the tile's views does (run 025, tile 4's `out_data[49]`); the
   routed fix-up covers it with a 13 ps margin at the top, which a new
   floorplan has to confirm by flat timing again.
-  Nine clock gates' clock pins read 60 to 84.7 ps of slew at TT (run 028,
+  Nine clock gates' clock pins read 60 to 84.7 ps of slew at TT (runs 028 and 029,
   `_50896_` worst); `signoff` judges registers' and macros' clock pins,
   which pass, and the routed fix-up leaves clock gates' pins, since moving
   one shifted its registers' clock by 30 ps.
