@@ -123,6 +123,8 @@ Other checks
   27 cycles, carry loop 4 cycles.
 - ``make scan-shift-vsr``: every chain shifts on the routed netlist, PASS
   (294 s).
+- A CI rehearsal (``.ci/run`` in a fresh clone of ``20e1d40``, empty
+  ``HOME``) passed in 11 minutes 28 seconds.
 
 .. image:: 029-top-final.png
 
