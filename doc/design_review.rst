@@ -81,8 +81,9 @@ First review
        the old write is replayed.
      - high
      - Four-phase level handshake; both ends cleared by either reset; each
-       reset synchronized into the other domain; ``reg_ack`` low while the
-       core is in reset.
+       reset synchronized into the other domain; ``reg_ack`` low in a core
+       reset once the acknowledge of an access performed just before it has
+       ended (interface, section Resets).
      - ``core_reset`` and ``reg_reset``: each reset alone in mid-traffic and
        mid-access, and an access in the first cycle after it
    * - 8

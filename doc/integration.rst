@@ -542,8 +542,9 @@ Resets and synchronizers
 Both resets are active low and can be asserted asynchronously. No flip-flop
 has an asynchronous reset, so each reset is synchronized in its own domain
 and used synchronously, and its clock must run while it is low. The length
-of a reset and what each port shows during and after it are given in the
-interface document (*Eskolaite-VSR interface*, section Resets).
+of a reset, the order of the two resets at power-up, and what each port shows
+during and after a reset are given in the interface document
+(*Eskolaite-VSR interface*, section Resets).
 
 .. list-table::
    :header-rows: 1

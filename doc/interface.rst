@@ -57,7 +57,9 @@ port is synchronous to ``reg_clk``. Element ``i`` of a chunk occupies bits
    * - ``reg_clk``
      - in
      - 1
-     - Register-port clock, 200 MHz, asynchronous to ``clk``
+     - Register-port clock, 200 MHz, asynchronous to ``clk``. It may stop
+       between register accesses while ``reg_rst_n`` is high; the core runs
+       on without it
    * - ``reg_rst_n``
      - in
      - 1
@@ -151,11 +153,16 @@ port is synchronous to ``reg_clk``. Element ``i`` of a chunk occupies bits
      - 61
      - Scan chain outputs
 
-Every output is driven straight from a flip-flop. Scan chain ``6t+k`` (0 to
-47) is chain ``k`` of tile ``t``, chains 48 to 59 are the top level's chains
-on ``clk``, and chain 60 holds the flip-flops on ``reg_clk``. Each chain holds
-at most 1,000 flip-flops. ASAP7's scan flip-flop has only an inverted
-output, so a chain may invert the data that it shifts.
+Every output changes only at a rising edge of its clock. ``res_data``,
+``res_tag``, ``res_index`` and ``res_last`` come from the result FIFO through
+a multiplexer whose selects are flip-flops, so they can glitch after the
+edge; every other output is driven straight from a flip-flop.
+
+Scan chain ``6t+k`` (0 to 47) is chain ``k`` of tile ``t``, chains 48 to 59
+are the top level's chains on ``clk``, and chain 60 holds the flip-flops on
+``reg_clk``. Each chain holds at most 1,000 flip-flops. ASAP7's scan
+flip-flop has only an inverted output, so a chain may invert the data that it
+shifts.
 
 Valid/ready handshakes
 ----------------------
@@ -200,16 +207,17 @@ command in the same cycle as the command or later, never earlier:
 ``elem_ready`` stays low while no accepted command is waiting for beats.
 
 A legal command is bound to one of the four contexts when it is accepted.
-Contexts are taken in rotation (0, 1, 2, 3, 0, ...). Each context holds the
-command that it is reading and at most one queued command, whose beats can be
-written behind the read pointer. ``cmd_ready`` is high when the next context
+Contexts are taken in rotation (0, 1, 2, 3, 0, ...), starting at context 0
+after a core reset. Each context holds the command that it is reading and at
+most one queued command, whose beats can be written behind the read pointer. ``cmd_ready`` is high when the next context
 in rotation can take a queued command. If all four contexts are full, the
 command waits at the port with ``cmd_ready`` low.
 
 ``cmd_ready`` is also low in the cycle after every accepted command, so the
-port takes at most one command every two cycles, and while eight accepted
-commands still wait for their element beats. Neither limits throughput,
-because a command owns ``CHUNKS`` beats.
+port takes at most one command every two cycles, and while nine accepted
+commands, legal or illegal, still wait for element beats (the one being fed
+among them). Neither limits throughput, because a command owns ``CHUNKS``
+beats.
 
 The command samples LANE_ENABLE in the cycle in which it is accepted. A write
 to LANE_ENABLE completes in the core in one clock cycle. A command accepted in
@@ -223,8 +231,8 @@ A command with a reserved operation, a reserved data type or a reserved bit
 set is illegal. It is accepted like any other command and sets
 ERROR.ILLEGAL_COMMAND. It takes no context and produces no result beat. It
 still owns the next ``CHUNKS`` element beats, which are accepted and
-discarded, so that the element stream stays aligned with the commands that
-follow.
+discarded as they arrive, even while the result bus is stalled, so that the
+element stream stays aligned with the commands that follow.
 
 Results
 -------
@@ -305,7 +313,8 @@ port. Addresses are byte addresses; bits 1:0 of ``reg_addr`` are ignored.
 
 At ``LANES`` = 2 the reset value of LANE_ENABLE is 0x0000FFFF, bits 31:16
 read 0, and ID reads 0x56530102. A read of an unmapped address returns 0 and
-a write to one is ignored. Both set ERROR.BAD_ADDRESS.
+a write to one is ignored. Both set ERROR.BAD_ADDRESS. A write to ID or
+STATUS is ignored and sets no error.
 
 Register access protocol
 ------------------------
@@ -360,7 +369,9 @@ Resets
 
 Each reset acts on its own domain and is synchronized into the other. Hold a
 reset low for at least four cycles of its own clock, with the clock running.
-No port accepts a transfer while the logic behind it is in reset.
+At power-up, keep ``rst_n`` low until ``reg_rst_n`` has been low for five
+cycles of a running ``reg_clk``. No port accepts a transfer while the logic
+behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -371,12 +382,15 @@ No port accepts a transfer while the logic behind it is in reset.
      - What the other domain sees
    * - ``rst_n`` low alone
      - Every command, context, element beat and result in flight, the result
-       FIFO, and the registers (which return to their reset values)
+       FIFO, and the registers (which return to their reset values), and any
+       transfer at the first three rising edges of ``clk`` at which ``rst_n``
+       is sampled low
      - ``elem_ready``, ``cmd_ready`` and ``res_valid`` low from the third
        rising edge of ``clk`` at which ``rst_n`` is sampled low, until at
-       least the fourth edge after it rises. ``reg_ack`` low, except that an
-       acknowledge of an access that completed just before the reset can
-       stay high for up to 2 ``clk`` and 3 ``reg_clk`` cycles
+       least the fourth edge after it rises. ``reg_ack`` low, except that the
+       acknowledge of an access performed just before the reset can be high
+       until 3 ``clk`` and 4 ``reg_clk`` cycles after the first rising edge of
+       ``clk`` at which ``rst_n`` is sampled low
      - A register access raised while ``rst_n`` is low is performed exactly
        once, after the reset, and then acknowledged. One raised shortly
        before the reset may already have been performed, and the reset then
@@ -384,7 +398,8 @@ No port accepts a transfer while the logic behind it is in reset.
        performed twice
    * - ``reg_rst_n`` low alone
      - The register end of the handshake, including an access in progress
-     - ``reg_ack`` low
+     - ``reg_ack`` low from the third rising edge of ``reg_clk`` at which
+       ``reg_rst_n`` is sampled low
      - An access in progress is performed once or not at all, and is not
        acknowledged. Traffic on the other ports goes on
 

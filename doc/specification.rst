@@ -366,12 +366,16 @@ The core end of the register handshake stays in reset until the register end
 has dropped its request level and that has crossed back to the core. This
 closes two hazards: a request sampled by the core just after a short reset
 and then replayed by the register end, and a reset shorter than a
-``reg_clk`` period that the register end never sees. ``reg_ack`` stays low
-during the reset, and an access that you raise during it is performed once,
-after it. An access that the core performed just before the reset is not
-performed again; its acknowledge can reach you after the reset, because the
-acknowledge level and the reset cross to the register end through
-synchronizers of the same depth, and the reset clears its effect.
+``reg_clk`` period that the register end never sees. An access that you
+raise during the reset is performed once, after it. An access that the core
+performed just before the reset is not performed again, and the reset clears
+its effect. Its acknowledge can still be high for a few cycles of each clock
+after the reset begins, because the acknowledge level and the reset cross to
+the register end through synchronizers of the same depth; the interface
+(section Resets) gives the bound. The core end takes the register end's
+echo and request level as they stand when the core reset ends, so the
+register end must have been reset first; the interface gives the order of
+the two resets at power-up.
 
 Register-port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -60,7 +60,9 @@ The tile is signed off: `signoff` gives SIGNOFF PASS. The top is not signed
 off: its sign-off passes every check but mutants, which stands in
 `signoff/pending` with a reason that starts with `tool:`. `signoff` catches
 24 of 30 mutants and does not try the six survivors for equivalence on the
-top ("the design is too large"). `make prove-survivors` stands in for that
+top ("the design is too large"; the same with signoff 1.6d, run with
+`--only mutants` on the RTL alone, which caught the same 24 and named the
+same six survivors). `make prove-survivors` stands in for that
 proof and shows each survivor equal to the design on its smallest enclosing
 module (see Mutant survivors). Every script of the project's own passes:
 flat timing, scan shift at both levels, `check-targets`, the block's power
